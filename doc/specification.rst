@@ -1,0 +1,264 @@
+Read response aligner
+=====================
+
+The read response aligner (``rra``) returns read data for a CXL Type-3 memory expander. It takes MemRd headers from the transaction layer, hands each read to the DRAM scheduler with a landing slot, captures the DFI read data of two DDR5 channels (four 40-bit subchannels) into SRAM, corrects one 4-bit symbol in every beat, and sends the responses to the link as 68-byte flits. It is one flat ASAP7 block, closed at 1,125 MHz for both DDR5 rates and for scan shift on one routed database.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   constraints
+   design_review
+   model_check
+   integration
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - module
+     - clock
+     - function
+   * - ``rra_req``
+     - core
+     - takes a header, decodes the interleave, allocates a slot from the subchannel's free list, writes the tag table and offers the slot to the scheduler. Runs the flush after a reset and the drain for the ring.
+   * - ``rra_tag_table``
+     - core
+     - tag and LD-ID of each of the 128 global slots, in one ``fakeregfile_128x64``
+   * - ``rra_rx`` (four)
+     - channel
+     - captures DFI, realigns beats to half lines, takes the slot tag, writes the landing buffer and publishes completed lines
+   * - ``rra_landing`` (four)
+     - channel, core
+     - five ``fakeregfile_64x64`` side by side, 320 bits by 64 entries, entry {slot, half}
+   * - ``rra_cq`` (four)
+     - channel, core
+     - completed slots in issue order, with a 6-bit Gray write pointer into the core
+   * - ``rra_arb``
+     - core
+     - response credits, the ready heads and their age, one grant per core cycle to a free lane
+   * - ``rra_lane`` (``DECODE_LANES``)
+     - core
+     - reads a line in two halves and corrects it with eight ``rra_rs_decoder``
+   * - ``rra_packer``
+     - core
+     - line buffers, response header and data flits, CRC-16, output register and skid, error counters
+   * - ``rra_ring_node``
+     - ring
+     - register ring node, with ``rra_rate_switch`` for rate switches and configuration changes
+   * - ``rra_clock_mux`` (two)
+     - memory, scan
+     - glitch-free choice of ``mema_clk`` or ``memb_clk`` for one channel, and the scan leg
+
+Kit cells and macros are instantiated only in ``rra_ram_64x64``, ``rra_ram_128x64``, ``rra_clock_mux_cell`` and, as inferred registers, in ``rra_sync`` and ``rra_reset_sync``. The RTL has no clock gate of its own.
+
+``DECODE_LANES`` is 2. One lane reads a line over two core cycles, so a single lane returns at most half a line per cycle, which is below the 4/5 of a line per cycle that the flit format allows. Only two lanes reach the specification's sustained return of 800 lines per thousand core cycles.
+
+Data path
+---------
+
+A line is 64 bytes, one BL16 burst of sixteen 40-bit beats. A receive port counts beats as they arrive in any phase, collects eight beats as half A and eight as half B, and writes each half as one 320-bit landing entry. Each half is written through a falling-edge register so that the macro's 50 ps write hold needs no buffers. The completion queue takes the slot at the edge that writes half B.
+
+In the core, the arbiter keeps the head of every completion queue, its landing read address and its age. A grant needs a response credit, a free packer line buffer and a free lane, and at most one grant is made in a core cycle because the tag table has one read port. The lanes take grants in turn, so the two lanes always read different lines and together reach one line per cycle. The packer holds each corrected line until its data flit leaves.
+
+Pipeline
+~~~~~~~~
+
+Core edge 0 is the first edge of ``core_clk`` at which the first synchronizer stage of a completion pointer holds the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - core edge
+     - registered
+   * - 1
+     - second synchronizer stage
+   * - 2
+     - head ready: slot, read address {slot, half A} beside the subchannel's macros, age
+   * - 3
+     - pick: the macros take half A's address, the granted global slot is registered, the queue is popped
+   * - 4
+     - half A in the lane register, the macros take half B's address, the tag table takes the global slot
+   * - 5
+     - half B in the lane register, syndromes of half A, tag and LD-ID out of the tag table, the slot is freed
+   * - 6
+     - half A corrected, syndromes of half B
+   * - 7
+     - half B corrected, the line and its poison bit in a packer line buffer
+   * - 8
+     - header flit assembled
+   * - 9
+     - CRC and flit register: the header flit
+   * - 10
+     - the line's data flit
+
+Read latency
+~~~~~~~~~~~~
+
+The bound is four memory cycles plus eleven core cycles from the memory edge that captures the line's first valid beat (M0) to the header flit, with the link idle. The worst phase is a burst that starts in phase 7: beat 0 is captured at M0, beats 1 to 8 at M1 and beats 9 to 15 at M2. Half A is written after M2 and half B at M3, which also updates the Gray pointer. The pointer reaches the first synchronizer stage within its 0.64 ns bound, and the next core edge is edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - 3 memory cycles
+     - pointer path
+     - to edge 0, worst
+     - edges 0 to 9
+     - latency
+     - bound
+     - margin
+   * - DDR5-6400
+     - 3.75 ns
+     - 0.64 ns
+     - 0.89 ns
+     - 8.00 ns
+     - 13.28 ns
+     - 14.78 ns
+     - 1.50 ns
+   * - DDR5-4800
+     - 5.00 ns
+     - 0.64 ns
+     - 0.89 ns
+     - 8.00 ns
+     - 14.53 ns
+     - 16.44 ns
+     - 1.91 ns
+
+The testbench measures the same interval in zero-delay simulation over start phases 0 to 7 and swept clock phases, where the pointer path takes no time, and reports the least margin as ``read_latency_margin_ps``.
+
+Throughput
+~~~~~~~~~~
+
+Four lines take five flits, a header flit and four data flits, so the link carries at most 0.8 lines per core cycle (57.6 GB/s at 1,125 MHz). Each subchannel returns one line every two memory cycles, 0.36 lines per core cycle at DDR5-6400, so four subchannels offer 1.4 lines per core cycle and the flit output is the limit. To send a header flit with four corrected lines every five cycles, the packer must hold the four lines being sent and the lines granted over the pipeline's depth from pick to line buffer. The count is set in ``rra_packer`` and measured by the sustained workload.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - write clock
+     - read clock
+   * - landing buffer
+     - ``fakeregfile_64x64``
+     - 20
+     - 8.36 x 28.0
+     - channel
+     - ``core_clk``
+   * - tag table
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - ``core_clk``
+     - ``core_clk``
+
+Write masks are tied high because every write is a whole word. The macros' clock-to-output is 218 ps and their setup and hold are 50 ps, from a Liberty view that has one typical table for every corner, so every figure that depends on a macro pin is an estimate. The macros' pins are all on the left edge on M4, and the macros obstruct M1 to M4.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``core_clk``
+     - 888.9 ps
+     - every core register, 21 macro read clocks, the tag table's write clock
+   * - ``mema_clk``
+     - 1,250 ps
+     - through each channel mux: receive ports and 10 landing write clocks, and the mux's own synchronizers
+   * - ``memb_clk``
+     - 1,666.7 ps
+     - as ``mema_clk``, at DDR5-4800
+   * - ``ring_clk``
+     - 4,000 ps
+     - the ring node
+   * - ``scan_clk``
+     - 10,000 ps
+     - every root in scan shift
+
+Each channel clock mux is glitch-free. The select from the ring is synchronized on each raw source clock, the running leg's enable falls at its own clock's falling edge, and the other leg's enable rises only after the first has fallen. So no high or low phase at the output is shorter than the shorter phase of the two sources (625 ps). The scan leg follows, and ``u_core_clock_root`` and ``u_ring_clock_root`` give the other roots their scan legs.
+
+Resets
+------
+
+Each raw reset enters each domain that it resets through ``rra_reset_sync``, which asserts and releases the domain's synchronous reset two edges after the raw reset changes. The receive ports of both channels are reset by the memory reset or the core reset. The core also synchronizes ``mem_rst_n`` to see a memory reset, and the ring synchronizes it to decide the power-up rate.
+
+Inputs that carry no ready (response credits and ring packets) pass through three unreset register stages, one more than the reset synchronizer has. A credit or packet in the first cycle after the reset is released therefore reaches logic that has left reset, even when the reset synchronizer takes an extra edge to resolve. DFI inputs need no such stages, because the receive ports drop all DFI traffic until the flush that follows every reset has ended.
+
+The completion queues' write pointers are reset only by the core reset. A memory reset leaves them where they are, and the core's read pointers follow them until the flush ends. So a pointer never jumps while the core is reading it.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - crossing
+     - scheme
+   * - completion pointer, channel to core
+     - 6-bit Gray pointer, two-stage synchronizer, queue words qualified by it, ``set_max_delay`` 0.64 ns
+   * - landing buffer
+     - written on the channel clock, read on ``core_clk`` only after the pointer shows the line
+   * - flush active, core to channel
+     - level, synchronizer in each receive port
+   * - drain request, ring to core, and idle, core to ring
+     - level handshake through synchronizers
+   * - configuration, ring to core
+     - request and acknowledge, value held while the request is high, applied only while drained
+   * - counters and configuration in force, core to ring
+     - request and acknowledge, snapshot held while the acknowledge is high
+   * - mux select, ring to each source clock, and leg state, back to ring
+     - synchronizers on the raw source clocks and on ``ring_clk``
+   * - ``rate_ack``, outside to ring
+     - synchronizer
+   * - resets
+     - ``rra_reset_sync`` in each domain
+
+Every crossing path is bounded by ``set_max_delay`` with ``-ignore_clock_latency``, at most 0.8 ns, and has no hold check. The Gray pointers take 0.64 ns, the 0.8 ns skew limit less 80 ps of launch skew and 80 ps of capture skew, and each pointer's synchronizers are placed together.
+
+Floorplan
+---------
+
+Data enters on the south edge and leaves on the north edge. The die is a 3:2 rectangle sized for 56% utilization at the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - band, south to north
+     - height
+     - contents
+   * - receive
+     - about 24 um
+     - four receive ports in subchannel order, each in a column above its DFI pins
+   * - landing
+     - about 60 um
+     - each subchannel's five macros in its own column, in two tiers, pin edges facing channels that carry the write bus up and the read bus north
+   * - core
+     - about 36 um
+     - arbiter at the centre of the landing band's north side, the lanes above it, the packer under the flit pins, the request unit and the tag table at the north-west under their pins
+
+The ring node and both clock muxes stand at the west edge beside their pins. The macros block M1 to M4, so buses cross them on M5 to M7, and M6 is the only horizontal layer over the landing band. The read buses of the outer columns turn towards the central lanes in the core band. The power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh that carries the supply pins, and M7 carries no straps.
+
+Scan
+----
+
+Sixteen chains are balanced by length, each within one clock domain, so no lockup latch is needed. Falling-edge flops stand at the head of each chain, since a rising-edge flop after them takes their bit half a cycle later, as a lockup latch would. The kit's scan flop has only an inverted output, so a chain inverts at every flop, and the scan shift simulation expects that. The registers on the raw memory clocks inside the clock muxes are not scanned.
+
+Verification
+------------
+
+The slot protocol was model-checked before the RTL of the units that carry it (:doc:`model_check`). A Python reference model gives every response, data flit and counter from a stimulus, and its vectors are replayed by the testbench. The self-checking testbench was written from :doc:`interface` by someone other than the RTL's authors. Its runs cover the sustained workload, latency at both rates, symbol errors and poison, stalls and credits, each reset alone in mid-traffic with a transfer in its first cycle after, a configuration change and rate switches. The review findings and the test or run that covers each are in :doc:`design_review`.
