@@ -3,6 +3,7 @@
   "files": [
     "rtl/rra_sync.sv",
     "rtl/rra_reset_sync.sv",
+    "rtl/rra_input_stages.sv",
     "rtl/rra_clock_mux_cell.sv",
     "rtl/rra_ram_64x64.sv",
     "rtl/rra_ram_128x64.sv",
@@ -22,31 +23,86 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "mema_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "memb_clk", "period_ns": 1.666667, "target_ns": 1.666667},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "mema_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "memb_clk",
+      "period_ns": 1.666667,
+      "target_ns": 1.666667
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mem_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mem_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rra_tb",
-    "files": ["tb/cells/AO22x2_ASAP7_75t_L.v", "tb/macros/fakeregfile_64x64.v", "tb/macros/fakeregfile_128x64.v", "tb/rra_tb.sv"],
+    "files": [
+      "tb/cells/AO22x2_ASAP7_75t_L.v",
+      "tb/macros/fakeregfile_64x64.v",
+      "tb/macros/fakeregfile_128x64.v",
+      "tb/rra_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rra_ref.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rra_flow.sdc"]},
-  "goal": {"figure": "bench_return_lines_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rra_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_return_lines_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
