@@ -72,6 +72,13 @@
       "tb/cells/AO22x2_ASAP7_75t_L.v",
       "tb/macros/fakeregfile_64x64.v",
       "tb/macros/fakeregfile_128x64.v",
+      "tb/rra_bench_pkg.sv",
+      "tb/rra_tb_clocks.sv",
+      "tb/rra_tb_resets.sv",
+      "tb/rra_tb_link.sv",
+      "tb/rra_tb_phy.sv",
+      "tb/rra_tb_scheduler.sv",
+      "tb/rra_tb_ring.sv",
       "tb/rra_tb.sv"
     ],
     "inc": [],
@@ -81,7 +88,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=errors +seed=3",
+      "+test=reference +seed=4",
+      "+test=stalls +seed=5",
+      "+test=collide +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=mem_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=config +seed=10",
+      "+test=rate +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -124,7 +124,7 @@ MemRd header
    * - ``[95:66]``
      - reserved, ignored by the block
 
-The transaction layer sends only MemRd requests to this block, so the opcode is not carried. A header is taken at a rising edge of ``core_clk`` where ``req_valid`` and ``req_ready`` are both high. ``req_ready`` does not depend on ``req_valid`` or on the header.
+The transaction layer sends only MemRd requests to this block, so the opcode is not carried. A header is taken at a rising edge of ``core_clk`` where ``req_valid`` and ``req_ready`` are both high. ``req_ready`` comes from a register and does not depend on ``req_valid`` or on the header. The block holds two headers, so it can take one in every cycle while slots are free. The subchannel is decoded with the configuration in force when the slot is allocated.
 
 Interleave
 ----------
@@ -155,7 +155,7 @@ The scheduler issues the read of each slot it holds, and on the DFI side gives t
 Flush
 ~~~~~
 
-After a reset of the core or of the memory side, ``sched_flush`` is high. While it is high the scheduler must accept and discard any hand-off that is still offered, drop every slot that it holds, and stop issuing. It raises ``sched_flush_done`` only after the DFI data of every read that it had issued has been returned. The block then lowers ``sched_flush``, and the scheduler lowers ``sched_flush_done``. The block allocates no slot from the time a reset is detected until ``sched_flush`` has fallen, and the receive ports drop all DFI data and tags until then.
+After a reset of the core or of the memory side, ``sched_flush`` is high. While it is high the scheduler must accept and discard any hand-off that is still offered, drop every slot that it holds, and stop issuing. It raises ``sched_flush_done`` only after the DFI data of every read that it had issued has been returned. The block then lowers ``sched_flush``, and the scheduler lowers ``sched_flush_done``. The block allocates no slot from the time a reset is detected until eight core cycles after ``sched_flush`` has fallen, and the receive ports drop all DFI data and tags until then. ``sched_flush`` falls only when ``sched_flush_done`` is high, the memory reset has ended and every slot completed by a memory reset has been granted. A ``sched_flush_done`` that is already high when a flush begins is not taken as its answer. The block then lowers ``sched_flush`` until ``sched_flush_done`` has fallen, and raises it again.
 
 DFI read ports
 --------------
@@ -221,7 +221,7 @@ A flit is 68 bytes on ``flit_data[543:0]``, taken at a rising edge where ``flit_
    * - ``[3:0]``
      - flit type, 1 for a response header flit, 2 for a data flit
    * - ``[5:4]``
-     - header flit: number of lines announced, less one
+     - number of lines announced, less one, in a header flit, and zero in a data flit
    * - ``[15:6]``
      - zero
    * - ``[527:16]``
@@ -304,11 +304,11 @@ Registers
    * - 0x01
      - ``RATE``
      - RW
-     - ``[0]`` rate requested (0: DDR5-6400, 1: DDR5-4800). A write of a value other than the rate in force starts a rate switch. A read returns the value last written.
+     - ``[0]`` rate requested (0: DDR5-6400, 1: DDR5-4800). A write of a value other than the rate in force starts a rate switch, and a write of the rate in force starts nothing. A read returns the value last written.
    * - 0x02
      - ``INTERLEAVE``
      - RW
-     - ``[1:0]`` ways (0: 1, 1: 2, 2: 4), ``[4:2]`` granularity ``g``, ``[6:5]`` base subchannel. A write starts a configuration change. A read returns the configuration in force. Default 0x02 (four ways on 64-byte lines). Ways 3 is taken as 4.
+     - ``[1:0]`` ways (0: 1, 1: 2, 2: 4), ``[4:2]`` granularity ``g``, ``[6:5]`` base subchannel. A write starts a configuration change, and its response carries the configuration still in force. A read returns the configuration in force, which shows the new value once ``STATUS[3]`` has fallen. Default 0x02 (four ways on 64-byte lines). Ways 3 is taken as 4.
    * - 0x03
      - ``STATUS``
      - RO
@@ -326,14 +326,14 @@ Registers
      - RO
      - lines completed as poisoned by a memory reset, saturating
 
-Writes to read-only registers change nothing. Other addresses read as zero. The counters are copied from the core every few ring cycles, so a read shows them at most 64 ``ring_clk`` cycles old. The counters and the configuration in force are cleared by a core reset.
+Writes to read-only registers change nothing. Other addresses read as zero. The counters are copied from the core about every ten ring cycles, so a read shows them at most 64 ``ring_clk`` cycles old. ``CORRECTED`` counts every corrected beat, also a correction of a check symbol and corrections in a poisoned line. The counters and the configuration in force are cleared by a core reset. A pending rate switch runs before a pending configuration change.
 
 Rate switch and configuration change
 ------------------------------------
 
 A rate switch runs in this order:
 
-1. The core is drained. It takes no MemRd header (``req_ready`` low) and allocates no slot, and waits until every slot is free, no hand-off is offered and the packer is empty.
+1. The core is drained. It takes no MemRd header (``req_ready`` low) and allocates no slot, and waits until every slot is free, no hand-off is offered, no flush runs, and the packer is empty with its last flit taken.
 2. ``rate_sel`` takes the new rate. The PHY and scheduler change their rate and answer on ``rate_ack``.
 3. Once ``rate_ack`` equals ``rate_sel``, both clock muxes are switched, and the sequence waits until both report the new source.
 4. The drain is released.
@@ -343,7 +343,7 @@ A configuration change drains the core in the same way, applies the written ``IN
 Resets
 ------
 
-Each reset is active low, asynchronous to every clock, and taken through a two-stage synchronizer in each domain that it resets. A clock must run while its reset is asserted. No port accepts a transfer while the logic behind it is in reset.
+Each reset is active low, asynchronous to every clock, and taken through a two-stage synchronizer in each domain that it resets. A reset must stay asserted for at least eight ``ring_clk`` cycles (32 ns), and every clock must run while it is asserted. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ Each reset is active low, asynchronous to every clock, and taken through a two-s
    * - ``mem_rst_n``
      - The receive ports, the write side of the landing buffers and the completion queues restart empty. The core completes every slot that is allocated and not yet granted as a poisoned response with zero data, carrying the slot's tag and LD-ID, and counts it in ``RESET_POISONED``. Lines already granted leave normally. ``sched_flush`` is raised when the reset is detected.
    * - ``ring_rst_n``
-     - The ring node restarts. The rate in force, the clock muxes and the configuration in force do not change. A running sequence stops, and the drain is released once both muxes report the rate in force.
+     - The ring node restarts. The rate in force, the clock muxes and the configuration in force do not change, and ``RATE`` and ``rate_sel`` return to the rate in force. A running sequence stops, and the drain is released once both muxes report the rate in force and ``rate_ack`` equals ``rate_sel``. The ring's copies of the counters are kept, so a read right after the reset shows the last values.
 
 The rate in force returns to DDR5-6400 only when the ring and the memory side are in reset together, as at power-up.
 

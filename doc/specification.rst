@@ -60,7 +60,9 @@ Kit cells and macros are instantiated only in ``rra_ram_64x64``, ``rra_ram_128x6
 Data path
 ---------
 
-A line is 64 bytes, one BL16 burst of sixteen 40-bit beats. A receive port counts beats as they arrive in any phase, collects eight beats as half A and eight as half B, and writes each half as one 320-bit landing entry. Each half is written through a falling-edge register so that the macro's 50 ps write hold needs no buffers. The completion queue takes the slot at the edge that writes half B.
+A line is 64 bytes, one BL16 burst of sixteen 40-bit beats. A receive port counts beats as they arrive in any phase, collects eight beats as half A and eight as half B, and writes each half as one 320-bit landing entry. A burst starts at the lowest valid phase of a cycle with no burst in progress, or, in the last cycle of a burst that started at phase p, at the lowest valid phase at or above p. Each half is written through a falling-edge register so that the macro's 50 ps write hold needs no buffers. Half A goes to entry {slot, 0} at the memory edge after the capture that completes it, and half B to {slot, 1} one edge later. That edge also pushes the completion queue and updates its Gray pointer, two memory edges after the capture of the first beat for start phase 0 and three for phases 1 to 7.
+
+The request unit holds two headers, allocates a slot at most once per cycle, writes the tag table through falling-edge registers and offers the slot to the scheduler from a one-entry register. After a memory reset it walks the 128-slot allocation map, one slot per cycle, and asks the arbiter for a poison grant for every slot that is allocated. A poison grant takes a credit and a line buffer like any grant, reads no landing entry, and its line leaves with zero data and the poison bit set.
 
 In the core, the arbiter keeps the head of every completion queue, its landing read address and its age. A grant needs a response credit, a free packer line buffer and a free lane, and at most one grant is made in a core cycle because the tag table has one read port. The lanes take grants in turn, so the two lanes always read different lines and together reach one line per cycle. The packer holds each corrected line until its data flit leaves.
 
@@ -134,7 +136,25 @@ The testbench measures the same interval in zero-delay simulation over start pha
 Throughput
 ~~~~~~~~~~
 
-Four lines take five flits, a header flit and four data flits, so the link carries at most 0.8 lines per core cycle (57.6 GB/s at 1,125 MHz). Each subchannel returns one line every two memory cycles, 0.36 lines per core cycle at DDR5-6400, so four subchannels offer 1.4 lines per core cycle and the flit output is the limit. To send a header flit with four corrected lines every five cycles, the packer must hold the four lines being sent and the lines granted over the pipeline's depth from pick to line buffer. The count is set in ``rra_packer`` and measured by the sustained workload.
+Four lines take five flits, a header flit and four data flits, so the link carries at most 0.8 lines per core cycle (57.6 GB/s at 1,125 MHz). Each subchannel returns one line every two memory cycles, 0.36 lines per core cycle at DDR5-6400, so four subchannels offer 1.4 lines per core cycle and the flit output is the limit. A grant at edge g reserves a line buffer. The line is written at g + 4, can be announced by a header at g + 5, and its buffer is freed when its data flit is assembled. In steady state a header at edge h carries the four lines granted at h - 8 to h - 5, whose data flits leave at h + 1 to h + 4, so each buffer is busy for ten cycles per line. At 0.8 lines per cycle that takes eight buffers. Fewer buffers shorten the headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line buffers
+     - lines per thousand core cycles
+     - lines per header
+   * - 6
+     - 666
+     - 2
+   * - 7
+     - 750
+     - 3
+   * - 8
+     - 800
+     - 4
+
+The figures come from a unit simulation of the arbiter, lanes and packer under full load. ``rra_packer`` has eight line buffers of 512 bits. A subchannel's next head is ready two edges after its pick, so one subchannel is granted at most every other cycle. That is enough, because each subchannel delivers a line only every two memory cycles.
 
 Memories
 --------

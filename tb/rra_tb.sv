@@ -1,0 +1,1128 @@
+`timescale 1ns/1ps
+
+module rra_tb;
+  import rra_bench_pkg::*;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_RATE = 8'h01;
+  localparam logic [7:0] REG_INTERLEAVE = 8'h02;
+  localparam logic [7:0] REG_STATUS = 8'h03;
+  localparam logic [7:0] REG_CORRECTED = 8'h04;
+  localparam logic [7:0] REG_POISONED = 8'h05;
+  localparam logic [7:0] REG_RESET_POISONED = 8'h06;
+  localparam int MAX_REFERENCE = 64;
+
+  // clocks and resets
+  logic core_clk;
+  logic mema_clk;
+  logic memb_clk;
+  logic ring_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic mem_rst_n;
+  logic ring_rst_n;
+
+  // link
+  logic req_valid;
+  logic [95:0] req_hdr;
+  logic req_ready;
+  logic crd_rtn_valid;
+  logic [2:0] crd_rtn_num;
+  logic flit_valid;
+  logic [543:0] flit_data;
+  logic flit_ready;
+
+  // scheduler
+  logic sched_valid;
+  logic [1:0] sched_sub;
+  logic [4:0] sched_slot;
+  logic [45:0] sched_addr;
+  logic sched_flush;
+  logic sched_ready;
+  logic sched_flush_done;
+  logic [319:0] dfi0_rddata;
+  logic [7:0] dfi0_rddata_valid;
+  logic dfi0_rdtag_valid;
+  logic [4:0] dfi0_rdtag_slot;
+  logic [319:0] dfi1_rddata;
+  logic [7:0] dfi1_rddata_valid;
+  logic dfi1_rdtag_valid;
+  logic [4:0] dfi1_rdtag_slot;
+  logic [319:0] dfi2_rddata;
+  logic [7:0] dfi2_rddata_valid;
+  logic dfi2_rdtag_valid;
+  logic [4:0] dfi2_rdtag_slot;
+  logic [319:0] dfi3_rddata;
+  logic [7:0] dfi3_rddata_valid;
+  logic dfi3_rdtag_valid;
+  logic [4:0] dfi3_rdtag_slot;
+
+  // ring, rate and scan
+  logic ring_in_valid;
+  logic [47:0] ring_in_data;
+  logic ring_out_valid;
+  logic [47:0] ring_out_data;
+  logic rate_sel;
+  logic rate_ack;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  rra_tb_clocks u_clocks (
+    .core_clk (core_clk),
+    .mema_clk (mema_clk),
+    .memb_clk (memb_clk),
+    .ring_clk (ring_clk),
+    .scan_clk (scan_clk)
+  );
+
+  rra_tb_resets u_resets (
+    .core_clk   (core_clk),
+    .mema_clk   (mema_clk),
+    .memb_clk   (memb_clk),
+    .ring_clk   (ring_clk),
+    .rate_ack   (rate_ack),
+    .core_rst_n (core_rst_n),
+    .mem_rst_n  (mem_rst_n),
+    .ring_rst_n (ring_rst_n)
+  );
+
+  rra dut (
+    .core_clk          (core_clk),
+    .mema_clk          (mema_clk),
+    .memb_clk          (memb_clk),
+    .ring_clk          (ring_clk),
+    .scan_clk          (scan_clk),
+    .core_rst_n        (core_rst_n),
+    .mem_rst_n         (mem_rst_n),
+    .ring_rst_n        (ring_rst_n),
+    .req_valid         (req_valid),
+    .req_hdr           (req_hdr),
+    .req_ready         (req_ready),
+    .sched_valid       (sched_valid),
+    .sched_sub         (sched_sub),
+    .sched_slot        (sched_slot),
+    .sched_addr        (sched_addr),
+    .sched_flush       (sched_flush),
+    .sched_ready       (sched_ready),
+    .sched_flush_done  (sched_flush_done),
+    .flit_valid        (flit_valid),
+    .flit_data         (flit_data),
+    .flit_ready        (flit_ready),
+    .crd_rtn_valid     (crd_rtn_valid),
+    .crd_rtn_num       (crd_rtn_num),
+    .dfi0_rddata       (dfi0_rddata),
+    .dfi0_rddata_valid (dfi0_rddata_valid),
+    .dfi0_rdtag_valid  (dfi0_rdtag_valid),
+    .dfi0_rdtag_slot   (dfi0_rdtag_slot),
+    .dfi1_rddata       (dfi1_rddata),
+    .dfi1_rddata_valid (dfi1_rddata_valid),
+    .dfi1_rdtag_valid  (dfi1_rdtag_valid),
+    .dfi1_rdtag_slot   (dfi1_rdtag_slot),
+    .dfi2_rddata       (dfi2_rddata),
+    .dfi2_rddata_valid (dfi2_rddata_valid),
+    .dfi2_rdtag_valid  (dfi2_rdtag_valid),
+    .dfi2_rdtag_slot   (dfi2_rdtag_slot),
+    .dfi3_rddata       (dfi3_rddata),
+    .dfi3_rddata_valid (dfi3_rddata_valid),
+    .dfi3_rdtag_valid  (dfi3_rdtag_valid),
+    .dfi3_rdtag_slot   (dfi3_rdtag_slot),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .rate_sel          (rate_sel),
+    .rate_ack          (rate_ack),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  rra_tb_link u_link (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .req_valid     (req_valid),
+    .req_hdr       (req_hdr),
+    .req_ready     (req_ready),
+    .sched_flush   (sched_flush),
+    .crd_rtn_valid (crd_rtn_valid),
+    .crd_rtn_num   (crd_rtn_num),
+    .flit_valid    (flit_valid),
+    .flit_data     (flit_data),
+    .flit_ready    (flit_ready)
+  );
+
+  rra_tb_scheduler u_scheduler (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .mem_rst_n         (mem_rst_n),
+    .mema_clk          (mema_clk),
+    .memb_clk          (memb_clk),
+    .rate_ack          (rate_ack),
+    .sched_valid       (sched_valid),
+    .sched_sub         (sched_sub),
+    .sched_slot        (sched_slot),
+    .sched_addr        (sched_addr),
+    .sched_flush       (sched_flush),
+    .sched_ready       (sched_ready),
+    .sched_flush_done  (sched_flush_done),
+    .dfi0_rddata       (dfi0_rddata),
+    .dfi0_rddata_valid (dfi0_rddata_valid),
+    .dfi0_rdtag_valid  (dfi0_rdtag_valid),
+    .dfi0_rdtag_slot   (dfi0_rdtag_slot),
+    .dfi1_rddata       (dfi1_rddata),
+    .dfi1_rddata_valid (dfi1_rddata_valid),
+    .dfi1_rdtag_valid  (dfi1_rdtag_valid),
+    .dfi1_rdtag_slot   (dfi1_rdtag_slot),
+    .dfi2_rddata       (dfi2_rddata),
+    .dfi2_rddata_valid (dfi2_rddata_valid),
+    .dfi2_rdtag_valid  (dfi2_rdtag_valid),
+    .dfi2_rdtag_slot   (dfi2_rdtag_slot),
+    .dfi3_rddata       (dfi3_rddata),
+    .dfi3_rddata_valid (dfi3_rddata_valid),
+    .dfi3_rdtag_valid  (dfi3_rdtag_valid),
+    .dfi3_rdtag_slot   (dfi3_rdtag_slot)
+  );
+
+  rra_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  rra_tb_phy u_phy (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .rate_sel   (rate_sel),
+    .rate_ack   (rate_ack)
+  );
+
+  string test = "workload";
+  real core_period = 0.888889;
+  int seed = 1;
+  logic [15:0] next_tag = 16'h0100;
+  realtime watchdog_ns = 200000.0;
+  int phy_changes_seen = 0;
+
+  // helpers
+
+  function automatic request_t new_request(int sub, int plan);
+    request_t request;
+    request = make_request(address_for(sub, interleave_now), next_tag, 4'(below(16)), plan);
+    next_tag++;
+    return request;
+  endfunction
+
+  task automatic send(input int count, input int sub, input int plan);
+    for (int i = 0; i < count; i++) begin
+      u_link.pending.push_back(new_request(sub, plan));
+    end
+  endtask
+
+  task automatic send_planned(input int sub, input int plan, input int beat, input int position);
+    request_t request;
+    request = new_request(sub, plan);
+    request.plan_beat = beat;
+    request.plan_position = position;
+    u_link.pending.push_back(request);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void report_open();
+    for (int i = 0; i < outstanding.size() && i < 8; i++) begin
+      request_t request;
+      request = requests[outstanding[i]];
+      note($sformatf("  open: request %0d tag %h sub %0d slot %0d state %0d address %h", outstanding[i], request.tag,
+                     request.sub, request.slot, request.state, request.addr));
+    end
+    note($sformatf("  link pending %0d, credits open %0d, scheduler holds %0d/%0d/%0d/%0d, sched_flush %b",
+                   u_link.pending.size(), u_link.credits_open(), u_scheduler.held(0), u_scheduler.held(1),
+                   u_scheduler.held(2), u_scheduler.held(3), sched_flush));
+  endfunction
+
+  task automatic wait_quiet(input real timeout_ns, input string what);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (!(u_link.idle() && open_count() == 0)) begin
+      core_cycles(8);
+      if ($realtime > limit) begin
+        fail($sformatf("%s: %0d requests still open after %0.0f ns", what, open_count(), timeout_ns));
+        report_open();
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_register(input logic [7:0] register, output logic [31:0] value);
+    u_ring.read(register, value);
+  endtask
+
+  task automatic expect_register(input logic [7:0] register, input logic [31:0] mask, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] value;
+    u_ring.read(register, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, register, value, expected, mask));
+    end
+  endtask
+
+  function automatic logic [31:0] saturated(longint unsigned count);
+    return (count > 64'hffffffff) ? 32'hffffffff : 32'(count);
+  endfunction
+
+  // counters are copied to the ring at most 64 ring cycles late
+  task automatic check_counters(input string what);
+    repeat (72) @(posedge ring_clk);
+    expect_register(REG_CORRECTED, '1, saturated(corrected_total), {what, " CORRECTED"});
+    expect_register(REG_POISONED, '1, saturated(poisoned_total), {what, " POISONED"});
+    expect_register(REG_RESET_POISONED, '1, saturated(reset_poisoned_total), {what, " RESET_POISONED"});
+    note($sformatf("%s: counters %0d corrected, %0d poisoned, %0d reset-poisoned", what, corrected_total,
+                   poisoned_total, reset_poisoned_total));
+  endtask
+
+  task automatic switch_rate(input bit rate);
+    logic [31:0] status;
+    int polls;
+    u_ring.write(REG_RATE, 32'(rate));
+    polls = 0;
+    forever begin
+      repeat (12) @(posedge ring_clk);
+      read_register(REG_STATUS, status);
+      if (status[0] == rate && !status[3] && !status[5]) begin
+        break;
+      end
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("rate switch to %0d not finished, STATUS %h", rate, status));
+        report_open();
+        return;
+      end
+    end
+    if (status[2:1] != {rate, rate}) begin
+      fail($sformatf("STATUS %h after a switch to rate %0d: the muxes do not pass the rate in force", status, rate));
+    end
+    if (rate_sel != rate) begin
+      fail($sformatf("rate_sel %b after a switch to rate %0d", rate_sel, rate));
+    end
+    note($sformatf("rate %0d in force", rate));
+  endtask
+
+  task automatic wait_sequence_end();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      repeat (12) @(posedge ring_clk);
+      read_register(REG_STATUS, status);
+      if (!status[3] && !status[5]) begin
+        return;
+      end
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("a switch or change is still running, STATUS %h", status));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit interleave_matches(logic [31:0] value, logic [6:0] written);
+    if (value[6:2] != written[6:2]) begin
+      return 1'b0;
+    end
+    return value[1:0] == written[1:0] || (written[1:0] == 2'd3 && value[1:0] == 2'd2);
+  endfunction
+
+  task automatic change_interleave(input logic [6:0] value);
+    logic [31:0] readback;
+    logic [31:0] status;
+    int polls;
+    interleave_next = value;
+    interleave_changing = 1'b1;
+    u_ring.write(REG_INTERLEAVE, {25'b0, value});
+    polls = 0;
+    forever begin
+      repeat (12) @(posedge ring_clk);
+      read_register(REG_INTERLEAVE, readback);
+      read_register(REG_STATUS, status);
+      if (interleave_matches(readback, value) && !status[3] && !status[5]) begin
+        break;
+      end
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("interleave %h not in force, INTERLEAVE %h STATUS %h", value, readback, status));
+        report_open();
+        break;
+      end
+    end
+    interleave_now = value;
+    interleave_changing = 1'b0;
+    note($sformatf("interleave %h in force", value));
+  endtask
+
+  // the core is drained from a change of rate_sel until rate_ack follows it
+  always @(rate_sel or rate_ack) begin
+    drain_window = u_phy.watching && rate_sel !== rate_ack;
+  end
+
+  // rate_sel may move only while the core is drained
+  always @(posedge ring_clk) begin
+    if (u_phy.changes != phy_changes_seen) begin
+      phy_changes_seen = u_phy.changes;
+      if (!u_scheduler.idle() || sched_valid) begin
+        fail("rate_sel changed while the scheduler holds reads or a hand-off is offered");
+      end
+      for (int i = 0; i < outstanding.size(); i++) begin
+        if (requests[outstanding[i]].state != STATE_ACCEPTED) begin
+          fail($sformatf("rate_sel changed while request tag %h is in state %0d", requests[outstanding[i]].tag,
+                         requests[outstanding[i]].state));
+          break;
+        end
+      end
+    end
+  end
+
+  // settings of the agents shared by most runs
+
+  task automatic defaults();
+    u_link.gap_percent = 10;
+    u_link.ready_percent = 100;
+    u_link.stall = 1'b0;
+    u_link.long_stall_percent = 0;
+    u_link.credit_mode = u_link.CREDIT_LEVEL;
+    u_link.credit_target = 200;
+    u_link.credit_percent = 100;
+    u_link.credit_max = 7;
+    u_scheduler.ready_percent = 90;
+    u_scheduler.issue_percent = 90;
+    u_scheduler.latency_min = 1;
+    u_scheduler.latency_max = 8;
+    u_scheduler.back_to_back_percent = 60;
+    u_scheduler.gap_max = 12;
+    u_scheduler.start_phase = -1;
+    u_ring.noise_percent = 10;
+  endtask
+
+  task automatic power_up();
+    u_resets.power_up(60.0);
+    wait_flush(0, "power-up");
+    expect_register(REG_ID, '1, 32'h52524101, "ID");
+    expect_register(REG_INTERLEAVE, 32'h7f, 32'h02, "INTERLEAVE after power-up");
+    expect_register(REG_STATUS, 32'h7, 32'h0, "STATUS after power-up");
+    if (rate_sel != 1'b0) begin
+      fail("rate_sel is not DDR5-6400 after power-up");
+    end
+  endtask
+
+  task automatic wait_flush(input int previous, input string what);
+    int cycles;
+    cycles = 0;
+    while (u_scheduler.flush_count == previous || u_scheduler.flush_state != u_scheduler.FLUSH_IDLE) begin
+      core_cycles(1);
+      cycles++;
+      if (cycles > 4000) begin
+        fail($sformatf("%s: no complete sched_flush handshake", what));
+        return;
+      end
+    end
+  endtask
+
+  // the flush must have had queued reads to drop and issued reads to return
+  function automatic void check_flush_load(string what);
+    note($sformatf("%s: the flush dropped %0d queued reads and waited for %0d issued ones", what,
+                   u_scheduler.flush_dropped, u_scheduler.flush_returned));
+    if (u_scheduler.flush_dropped == 0 || u_scheduler.flush_returned == 0) begin
+      fail($sformatf("%s came with too little traffic in the scheduler", what));
+    end
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    int total;
+    real rate;
+    defaults();
+    u_link.gap_percent = 0;
+    u_scheduler.ready_percent = 100;
+    u_scheduler.issue_percent = 100;
+    u_scheduler.back_to_back_percent = 80;
+    u_scheduler.gap_max = 4;
+    u_ring.noise_percent = 2;
+    total = 1200;
+    for (int i = 0; i < total; i++) begin
+      send(1, -1, chance(10) ? PLAN_RANDOM : PLAN_NONE);
+    end
+    wait_quiet(20000.0, "workload");
+    rate = lines_per_kcycle(total / 6, total - total / 6);
+    $display("FIGURE return_lines_per_kcycle %0d", $rtoi(rate));
+    check_counters("workload");
+  endtask
+
+  // lines per thousand core cycles between two header flits, so that only whole groups of flits count
+  function automatic real lines_per_kcycle(int from_line, int to_line);
+    int seen;
+    int first;
+    int last;
+    int lines;
+    seen = 0;
+    first = -1;
+    last = -1;
+    for (int i = 0; i < u_link.header_cycle.size(); i++) begin
+      if (first < 0 && seen >= from_line) begin
+        first = i;
+      end
+      if (seen <= to_line) begin
+        last = i;
+      end
+      seen += u_link.header_lines[i];
+    end
+    if (first < 0 || last <= first) begin
+      fail("too few header flits to measure the return rate");
+      return 0.0;
+    end
+    lines = 0;
+    for (int i = first; i < last; i++) begin
+      lines += u_link.header_lines[i];
+    end
+    note($sformatf("%0d lines in %0d core cycles", lines, u_link.header_cycle[last] - u_link.header_cycle[first]));
+    return 1000.0 * real'(lines) / real'(u_link.header_cycle[last] - u_link.header_cycle[first]);
+  endfunction
+
+  task automatic run_latency();
+    real worst_margin;
+    real worst_latency[2];
+    real bound;
+    real margin;
+    real tmem;
+    int id;
+    int probes;
+    bit [7:0] phases_seen;
+    bit [7:0] core_phases_seen;
+    realtime core_edge;
+    real offset;
+    defaults();
+    u_link.gap_percent = 0;
+    u_scheduler.ready_percent = 100;
+    u_scheduler.issue_percent = 100;
+    u_ring.noise_percent = 0;
+    worst_margin = 1.0e9;
+    worst_latency = '{0.0, 0.0};
+    probes = 48;
+    for (int rate = 0; rate < 2; rate++) begin
+      if (rate == 1) begin
+        switch_rate(1'b1);
+      end
+      tmem = (rate == 1) ? 1.666667 : 1.25;
+      bound = 4.0 * tmem + 11.0 * core_period;
+      phases_seen = '0;
+      core_phases_seen = '0;
+      for (int i = 0; i < probes; i++) begin
+        u_scheduler.start_phase = i % 8;
+        u_scheduler.latency_min = below(4);
+        u_scheduler.latency_max = u_scheduler.latency_min;
+        #(real'(below(20000)) / 1000.0);
+        id = requests.size();
+        send(1, -1, PLAN_NONE);
+        wait_quiet(2000.0, "latency probe");
+        if (id >= requests.size() || requests[id].state != STATE_ANSWERED) begin
+          fail("latency probe not answered");
+          continue;
+        end
+        margin = bound - requests[id].latency;
+        phases_seen[i % 8] = 1'b1;
+        core_edge = u_link.edge_time;
+        offset = requests[id].first_capture_at - core_edge;
+        offset = offset - core_period * $floor(offset / core_period);
+        core_phases_seen[$rtoi(8.0 * offset / core_period) % 8] = 1'b1;
+        if (margin < worst_margin) begin
+          worst_margin = margin;
+        end
+        if (requests[id].latency > worst_latency[rate]) begin
+          worst_latency[rate] = requests[id].latency;
+        end
+        if (margin < 0.0) begin
+          fail($sformatf("latency %0.3f ns over the bound %0.3f ns at rate %0d, start phase %0d", requests[id].latency,
+                         bound, rate, i % 8));
+        end
+      end
+      note($sformatf("rate %0d: worst latency %0.3f ns against %0.3f ns, DFI start phases %b, core phase eighths %b",
+                     rate, worst_latency[rate], bound, phases_seen, core_phases_seen));
+    end
+    $display("FIGURE read_latency_margin_ps %0d", $rtoi($floor(worst_margin * 1000.0)));
+  endtask
+
+  task automatic run_errors();
+    int plans[4];
+    defaults();
+    u_link.gap_percent = 0;
+    u_scheduler.ready_percent = 100;
+    u_scheduler.issue_percent = 100;
+
+    // one line at a time with the link idle
+    for (int half = 0; half < 2; half++) begin
+      for (int position = 0; position < 10; position++) begin
+        send_planned(-1, PLAN_ONE, 8 * half + below(8), position);
+        wait_quiet(2000.0, "single error at idle");
+      end
+      send_planned(-1, PLAN_TWO_EQUAL, 8 * half + below(8), -1);
+      wait_quiet(2000.0, "two equal errors at idle");
+      send_planned(-1, PLAN_TWO_DETECTED, 8 * half + below(8), -1);
+      wait_quiet(2000.0, "two detected errors at idle");
+      send_planned(-1, PLAN_TWO_MISCORRECTED, 8 * half + below(8), -1);
+      wait_quiet(2000.0, "two miscorrected errors at idle");
+    end
+    check_counters("errors at idle");
+
+    // full load
+    plans = '{PLAN_ONE, PLAN_TWO_DETECTED, PLAN_TWO_MISCORRECTED, PLAN_SPREAD};
+    for (int i = 0; i < 600; i++) begin
+      if (chance(50)) begin
+        send_planned(-1, plans[below(4)], below(16), -1);
+      end else begin
+        send(1, -1, chance(50) ? PLAN_RANDOM : PLAN_TWO_EQUAL);
+      end
+    end
+    wait_quiet(20000.0, "errors at load");
+    check_counters("errors at load");
+  endtask
+
+  task automatic run_reference();
+    logic [15:0] count_words[0:0];
+    logic [95:0] request_words[0:MAX_REFERENCE - 1];
+    logic [39:0] beat_words[0:16 * MAX_REFERENCE - 1];
+    logic [543:0] flit_words[0:MAX_REFERENCE - 1];
+    logic [23:0] response_words[0:MAX_REFERENCE - 1];
+    logic [31:0] counter_words[0:1];
+    logic [95:0] reference_requests[$];
+    logic [31:0] reference_counters[0:1];
+    int count;
+    bit complete;
+    logic [31:0] value;
+
+    // each file is read twice over different fills, so that an entry missing from it shows as a mismatch
+    count_words[0] = '0;
+    $readmemh("tests/cases/ref_count.hex", count_words);
+    count = int'(count_words[0]);
+    if (count == 0 || count > MAX_REFERENCE) begin
+      fail($sformatf("reference vectors missing or too long (%0d requests)", count));
+      return;
+    end
+    complete = 1'b1;
+    for (int fill = 0; fill < 2; fill++) begin
+      request_words = '{default: {96{fill[0]}}};
+      beat_words = '{default: {40{fill[0]}}};
+      flit_words = '{default: {544{fill[0]}}};
+      response_words = '{default: {24{fill[0]}}};
+      counter_words = '{default: {32{fill[0]}}};
+      $readmemh("tests/cases/ref_requests.hex", request_words);
+      $readmemh("tests/cases/ref_beats.hex", beat_words);
+      $readmemh("tests/cases/ref_flits.hex", flit_words);
+      $readmemh("tests/cases/ref_responses.hex", response_words);
+      $readmemh("tests/cases/ref_counters.hex", counter_words);
+      for (int i = 0; i < count; i++) begin
+        if (fill == 0) begin
+          reference_requests.push_back(request_words[i]);
+          reference_flits.push_back(flit_words[i]);
+          reference_responses.push_back(response_words[i]);
+          for (int b = 0; b < 16; b++) begin
+            reference_beats.push_back(beat_words[16 * i + b]);
+          end
+        end else begin
+          complete = complete && reference_requests[i] == request_words[i] && reference_flits[i] == flit_words[i]
+                     && reference_responses[i] == response_words[i];
+          for (int b = 0; b < 16; b++) begin
+            complete = complete && reference_beats[16 * i + b] == beat_words[16 * i + b];
+          end
+        end
+      end
+      if (fill == 0) begin
+        reference_counters = counter_words;
+      end else begin
+        complete = complete && reference_counters == counter_words;
+      end
+    end
+    if (!complete) begin
+      fail("reference vectors incomplete");
+      return;
+    end
+    note($sformatf("replaying %0d reference requests", count));
+
+    defaults();
+    u_link.gap_percent = 30;
+    u_link.ready_percent = 80;
+    for (int i = 0; i < count; i++) begin
+      request_t request;
+      request = blank_request();
+      request.header = reference_requests[i];
+      request.ref_index = i;
+      u_link.pending.push_back(request);
+    end
+    wait_quiet(20000.0, "reference");
+
+    repeat (72) @(posedge ring_clk);
+    read_register(REG_CORRECTED, value);
+    if (value != reference_counters[0]) begin
+      fail($sformatf("CORRECTED %0d, the reference expects %0d", value, reference_counters[0]));
+    end
+    read_register(REG_POISONED, value);
+    if (value != reference_counters[1]) begin
+      fail($sformatf("POISONED %0d, the reference expects %0d", value, reference_counters[1]));
+    end
+    if (corrected_total != longint'(reference_counters[0]) || poisoned_total != longint'(reference_counters[1])) begin
+      fail($sformatf("bench decoder counts %0d corrected and %0d poisoned, the reference %0d and %0d",
+                     corrected_total, poisoned_total, reference_counters[0], reference_counters[1]));
+    end
+  endtask
+
+  task automatic run_stalls();
+    int flits_before;
+    int complete_lines;
+    int behind;
+    int steady;
+    defaults();
+
+    // random and long stalls
+    u_link.ready_percent = 60;
+    u_link.long_stall_percent = 1;
+    send(400, -1, PLAN_RANDOM);
+    wait_quiet(40000.0, "random stalls");
+
+    // credit starvation, then one line for each credit
+    u_link.long_stall_percent = 0;
+    u_link.ready_percent = 90;
+    use_up_credits();
+    flits_before = u_link.data_flits;
+    send(40, -1, PLAN_NONE);
+    core_cycles(600);
+    if (u_link.data_flits != flits_before) begin
+      fail($sformatf("%0d lines left with no credit", u_link.data_flits - flits_before));
+    end
+    for (int i = 0; i < 12; i++) begin
+      u_link.give_credits(1);
+      core_cycles(60);
+      if (u_link.data_flits - flits_before != i + 1) begin
+        fail($sformatf("%0d lines left on %0d credits", u_link.data_flits - flits_before, i + 1));
+      end
+    end
+    u_link.credit_mode = u_link.CREDIT_LEVEL;
+    wait_quiet(10000.0, "credit starvation");
+
+    // all 32 slots of subchannel 0 complete behind a stalled link
+    u_link.stall = 1'b1;
+    u_scheduler.ready_percent = 100;
+    u_scheduler.issue_percent = 100;
+    send(56, 0, PLAN_NONE);
+    steady = 0;
+    for (int i = 0; i < 400 && steady < 300; i += 1) begin
+      core_cycles(4);
+      complete_lines = 0;
+      for (int j = 0; j < outstanding.size(); j++) begin
+        if (requests[outstanding[j]].state == STATE_RETURNED && requests[outstanding[j]].sub == 0) begin
+          complete_lines++;
+        end
+      end
+      behind = waiting_handoff.size() + u_link.pending.size();
+      steady = (complete_lines >= 32 && behind != 0 && u_scheduler.idle() && !sched_valid) ? steady + 4 : 0;
+    end
+    if (steady < 300) begin
+      fail($sformatf("subchannel 0 did not fill behind the stalled link (%0d lines complete)", complete_lines));
+    end else begin
+      note($sformatf("%0d lines of subchannel 0 complete behind the stalled link", complete_lines));
+    end
+    u_link.stall = 1'b0;
+    wait_quiet(10000.0, "thirty-two complete slots");
+  endtask
+
+  // spend the credits that the block holds, so that starvation starts from none
+  task automatic use_up_credits();
+    int spare;
+    u_link.credit_mode = u_link.CREDIT_NONE;
+    wait_quiet(10000.0, "before starvation");
+    spare = u_link.credits_open();
+    while (spare > 0) begin
+      send((spare > 16) ? 16 : spare, -1, PLAN_NONE);
+      wait_quiet(10000.0, "spending credits");
+      spare = u_link.credits_open();
+    end
+  endtask
+
+  task automatic run_collide();
+    int subs[$];
+    int first;
+    int count;
+    int waited;
+    bit ready_all;
+    request_t request;
+    defaults();
+    u_link.gap_percent = 0;
+    u_link.credit_mode = u_link.CREDIT_PAIRS;
+    u_link.credit_max = 2;
+    u_link.credit_interval = 24;
+    u_scheduler.ready_percent = 100;
+    u_scheduler.issue_percent = 100;
+    for (int round = 0; round < 60; round++) begin
+      subs.delete();
+      first = below(4);
+      count = 2 + (round % 2);
+      for (int i = 0; i < count; i++) begin
+        subs.push_back((first + i + ((i > 0 && chance(50)) ? 1 : 0)) % 4);
+      end
+      if (subs[count - 1] == subs[0]) begin
+        subs[count - 1] = (subs[0] + 3) % 4;
+      end
+      for (int s = 0; s < 4; s++) begin
+        u_scheduler.hold_data[s] = 1'b1;
+      end
+      foreach (subs[i]) begin
+        request = new_request(subs[i], PLAN_NONE);
+        u_link.pending.push_back(request);
+        if (round % 5 == 1) begin
+          // a second request for the same address
+          request = make_request(request.addr, next_tag, 4'(below(16)), PLAN_NONE);
+          next_tag++;
+          u_link.pending.push_back(request);
+        end else if (round % 5 == 3) begin
+          // a second request with the same tag
+          request = make_request(address_for(subs[i], interleave_now), request.tag, 4'(below(16)), PLAN_NONE);
+          u_link.pending.push_back(request);
+        end
+      end
+      waited = 0;
+      ready_all = 1'b0;
+      while (!ready_all && waited < 400) begin
+        core_cycles(4);
+        waited++;
+        ready_all = u_link.idle();
+        foreach (subs[i]) begin
+          ready_all = ready_all && u_scheduler.waiting[subs[i]].size() == 0 && u_scheduler.due(subs[i]);
+        end
+      end
+      if (!ready_all) begin
+        fail("collide round: reads not issued");
+      end
+      u_scheduler.start_phase = below(8);
+      u_scheduler.release_at = $realtime;
+      for (int s = 0; s < 4; s++) begin
+        u_scheduler.hold_data[s] = 1'b0;
+      end
+      wait_quiet(4000.0, "collide round");
+    end
+  endtask
+
+  task automatic run_core_reset();
+    int flushes;
+    int answered;
+    defaults();
+    u_scheduler.issue_percent = 40;
+    u_scheduler.latency_min = 10;
+    u_scheduler.latency_max = 40;
+    change_interleave(7'h49);
+    answered = answered_total;
+    send(400, -1, PLAN_RANDOM);
+    while (answered_total - answered < 150) begin
+      core_cycles(4);
+    end
+    if (open_count() < 8) begin
+      fail("core reset: too little traffic in flight");
+    end
+
+    // reset in mid-traffic, then seven credits and a header in the first cycle
+    u_link.credit_mode = u_link.CREDIT_NONE;
+    u_link.first_cycle_credits = 7;
+    u_link.first_cycle_header = 1'b1;
+    flushes = u_scheduler.flush_count;
+    fork
+      u_resets.core_pulse(25.0);
+      begin
+        #5.0;
+        u_scheduler.hold_issue = 1'b1;
+        u_link.pending.delete();
+        send(7, -1, PLAN_NONE);
+      end
+    join
+    wait_flush(flushes, "core reset");
+    check_flush_load("core reset");
+    u_scheduler.hold_issue = 1'b0;
+    answered = answered_total;
+    wait_quiet(6000.0, "seven lines on the first-cycle credits");
+    if (answered_total - answered != 7) begin
+      fail($sformatf("%0d lines answered after the core reset, expected 7", answered_total - answered));
+    end
+    if (u_link.first_cycle_credit_grants == 0) begin
+      fail("no credits were returned in the first cycle after the core reset");
+    end
+    u_link.first_cycle_credits = 0;
+    u_link.first_cycle_header = 1'b0;
+    expect_register(REG_INTERLEAVE, 32'h7f, 32'h02, "INTERLEAVE after a core reset");
+
+    // every credit used, then normal traffic
+    core_cycles(100);
+    if (u_link.credits_open() != 0) begin
+      fail($sformatf("%0d credits unused after seven lines", u_link.credits_open()));
+    end
+    u_link.credit_mode = u_link.CREDIT_LEVEL;
+    send(200, -1, PLAN_RANDOM);
+    wait_quiet(20000.0, "after the core reset");
+    check_counters("after the core reset");
+  endtask
+
+  task automatic run_mem_reset();
+    int flushes;
+    int waited;
+    int by_reset;
+    int issues_before;
+    int beats_before;
+    defaults();
+    u_scheduler.issue_percent = 25;
+    u_scheduler.latency_min = 10;
+    u_scheduler.latency_max = 40;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        switch_rate(1'b1);
+      end
+      send(600, -1, PLAN_RANDOM);
+
+      // queued and issued reads, and an offered hand-off
+      waited = 0;
+      while (waited < 4000) begin
+        core_cycles(1);
+        waited++;
+        if (waited > 200 && u_scheduler.waiting_count() >= 8 && u_scheduler.issued_count() >= 4) begin
+          break;
+        end
+      end
+      u_scheduler.hold_ready = 1'b1;
+      waited = 0;
+      while (!(sched_valid && u_scheduler.offer_open) && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (!sched_valid || u_scheduler.waiting_count() == 0 || u_scheduler.issued_count() == 0) begin
+        fail($sformatf("memory reset: the scheduler holds %0d queued and %0d issued reads, offer %b",
+                       u_scheduler.waiting_count(), u_scheduler.issued_count(), sched_valid));
+      end
+      flushes = u_scheduler.flush_count;
+      issues_before = u_scheduler.first_cycle_issues;
+      beats_before = u_scheduler.first_cycle_beats;
+
+      // the first pass holds the reset until the flush could end inside it, the second ends it with bursts still due
+      u_resets.mem_pulse(pass == 0 ? 400.0 : 12.0);
+      u_scheduler.hold_ready = 1'b0;
+      wait_flush(flushes, "memory reset");
+      check_flush_load("memory reset");
+      note($sformatf("memory reset %0d: %0d tags and %0d bursts in its first cycle, sched_flush fell %0.1f ns after it",
+                     pass, u_scheduler.first_cycle_issues - issues_before, u_scheduler.first_cycle_beats - beats_before,
+                     u_scheduler.flush_fell_at - u_resets.mem_rose_at));
+      wait_quiet(30000.0, "after the memory reset");
+    end
+    expect_register(REG_STATUS, 32'h7, 32'h7, "STATUS after a memory reset alone at DDR5-4800");
+    if (rate_sel != 1'b1) begin
+      fail("rate_sel moved in a memory reset alone");
+    end
+    by_reset = 0;
+    foreach (requests[i]) begin
+      if (requests[i].answered_by_reset) begin
+        by_reset++;
+      end
+    end
+    if (by_reset == 0) begin
+      fail("no request was completed by the memory resets");
+    end
+    note($sformatf("%0d requests completed as poisoned by the memory resets", by_reset));
+    check_counters("after the memory resets");
+  endtask
+
+  task automatic run_ring_reset();
+    logic [31:0] value;
+    logic rate_before;
+    int packets;
+    defaults();
+    switch_rate(1'b1);
+    change_interleave(7'h2d);
+
+    // ring reset under traffic, with a read waiting for the first cycle after it
+    send(300, -1, PLAN_NONE);
+    core_cycles(1200);
+    rate_before = rate_sel;
+    u_ring.noise_percent = 30;
+    fork
+      u_resets.ring_pulse(40.0);
+      begin
+        repeat (3) @(posedge ring_clk);
+        u_ring.read(REG_INTERLEAVE, value);
+      end
+    join
+    if (u_ring.first_cycle_packets == 0) begin
+      fail("no ring packet in the first cycle after the ring reset");
+    end
+    if (!interleave_matches(value, 7'h2d)) begin
+      fail($sformatf("INTERLEAVE %h after a ring reset", value));
+    end
+    if (rate_sel != rate_before) begin
+      fail("rate_sel moved in a ring reset");
+    end
+    expect_register(REG_STATUS, 32'h7, 32'h7, "STATUS after a ring reset");
+    wait_quiet(30000.0, "after the ring reset");
+
+    // a ring reset stops a running change, which then never applies
+    u_link.stall = 1'b1;
+    send(40, -1, PLAN_NONE);
+    core_cycles(400);
+    interleave_next = 7'h02;
+    interleave_changing = 1'b1;
+    u_ring.write(REG_INTERLEAVE, 32'h02);
+    repeat (20) @(posedge ring_clk);
+    expect_register(REG_STATUS, 32'h8, 32'h8, "STATUS while the stalled link holds a change");
+    packets = u_ring.first_cycle_packets;
+    u_resets.ring_pulse(40.0);
+    interleave_changing = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    expect_register(REG_INTERLEAVE, 32'h7f, 32'h2d, "INTERLEAVE after a ring reset stopped a change");
+    u_link.stall = 1'b0;
+    wait_quiet(30000.0, "after the stopped change");
+    expect_register(REG_STATUS, 32'h2f, 32'h07, "STATUS after the stopped change");
+    send(100, -1, PLAN_NONE);
+    wait_quiet(20000.0, "traffic after the stopped change");
+  endtask
+
+  task automatic run_config();
+    logic [6:0] settings[7];
+    defaults();
+    settings = '{7'h49, 7'h60, 7'h0e, 7'h25, 7'h1e, 7'h07, 7'h02};
+    send(200, -1, PLAN_NONE);
+    foreach (settings[i]) begin
+      core_cycles(300 + below(300));
+      change_interleave(settings[i]);
+      send(140, -1, PLAN_NONE);
+    end
+    wait_quiet(30000.0, "config");
+  endtask
+
+  task automatic run_rate();
+    bit rate;
+    int changes;
+    logic [31:0] value;
+    defaults();
+    rate = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      send(120, -1, PLAN_RANDOM);
+      core_cycles(300 + below(600));
+      rate = !rate;
+      switch_rate(rate);
+    end
+
+    // a second write during a switch is kept and acted on after it
+    send(120, -1, PLAN_NONE);
+    core_cycles(200);
+    changes = u_phy.changes;
+    u_ring.write(REG_RATE, 32'(!rate));
+    u_ring.write(REG_RATE, 32'(rate));
+    wait_sequence_end();
+    read_register(REG_STATUS, value);
+    if (value[0] != rate || u_phy.changes - changes != 2) begin
+      fail($sformatf("STATUS %h after %0d rate_sel changes: the kept write was not acted on", value,
+                     u_phy.changes - changes));
+    end
+    wait_quiet(30000.0, "rate switches");
+    expect_register(REG_RATE, 32'h1, 32'(rate), "RATE after the last write");
+
+    // the ring and the memory side in reset together return the rate to DDR5-6400
+    u_resets.ring_and_mem_pulse(40.0);
+    repeat (40) @(posedge ring_clk);
+    wait_sequence_end();
+    read_register(REG_STATUS, value);
+    if (value[2:0] != 3'b000 || rate_sel != 1'b0) begin
+      fail($sformatf("STATUS %h, rate_sel %b after the ring and memory side were reset together", value, rate_sel));
+    end
+    send(120, -1, PLAN_NONE);
+    wait_quiet(20000.0, "after the rate returned");
+  endtask
+
+  task automatic run_mixed();
+    int plans[3];
+    defaults();
+    switch_rate(1'b1);
+    change_interleave(7'h0a);
+    u_link.gap_percent = 30;
+    u_link.ready_percent = 70;
+    u_link.long_stall_percent = 1;
+    u_link.long_stall_min = 20;
+    u_link.long_stall_max = 120;
+    u_link.credit_target = 24;
+    u_link.credit_percent = 30;
+    u_scheduler.ready_percent = 60;
+    u_scheduler.issue_percent = 70;
+    u_scheduler.latency_min = 0;
+    u_scheduler.latency_max = 20;
+    u_scheduler.back_to_back_percent = 40;
+    u_scheduler.gap_max = 30;
+    u_ring.noise_percent = 40;
+    plans = '{PLAN_RANDOM, PLAN_SPREAD, PLAN_NONE};
+    for (int i = 0; i < 900; i++) begin
+      send(1, -1, plans[below(3)]);
+    end
+    wait_quiet(60000.0, "mixed");
+    check_counters("mixed");
+  endtask
+
+  // main sequence
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    seed = run_seed();
+    void'($value$plusargs("period_ns=%f", core_period));
+    seed_random(longint'(seed));
+    board_clear_slots();
+    note($sformatf("test %s, seed %0d, core period %0.6f ns", test, seed, core_period));
+
+    power_up();
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "errors": run_errors();
+      "reference": run_reference();
+      "stalls": run_stalls();
+      "collide": run_collide();
+      "core_reset": run_core_reset();
+      "mem_reset": run_mem_reset();
+      "ring_reset": run_ring_reset();
+      "config": run_config();
+      "rate": run_rate();
+      "mixed": run_mixed();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    wait_quiet(20000.0, "end of run");
+    core_cycles(50);
+    if (flit_valid) begin
+      fail("a flit is offered after every request was answered");
+    end
+    note($sformatf("%0d requests answered, %0d lost in core resets, %0d hand-offs (%0d discarded), %0d bursts",
+                   answered_total, lost_total, handoffs_total, handoffs_discarded, u_scheduler.bursts_driven));
+    note($sformatf("%0d header flits, %0d data flits, %0d ring packets", u_link.header_flits, u_link.data_flits,
+                   u_ring.packets_seen));
+    if (failures != 0) begin
+      $display("BENCH FAIL %0d checks failed", failures);
+      $fatal(1, "failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(watchdog_ns);
+    report_open();
+    $fatal(1, "BENCH FAIL watchdog at %0t", $realtime);
+  end
+
+endmodule
