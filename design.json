@@ -98,7 +98,8 @@
       "+test=mem_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=config +seed=10",
-      "+test=rate +seed=11"
+      "+test=rate +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

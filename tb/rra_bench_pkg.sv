@@ -31,7 +31,6 @@ package rra_bench_pkg;
     int plan;
     int plan_beat;
     int plan_position;
-    bit [3:0] subs_allowed;
     int state;
     int sub;
     int slot;
@@ -99,11 +98,11 @@ package rra_bench_pkg;
   endfunction
 
   function automatic longint unsigned mix64(longint unsigned value);
-    longint unsigned z;
-    z = value + 64'h9e3779b97f4a7c15;
-    z = (z ^ (z >> 30)) * 64'hbf58476d1ce4e5b9;
-    z = (z ^ (z >> 27)) * 64'h94d049bb133111eb;
-    return z ^ (z >> 31);
+    longint unsigned hash;
+    hash = value + 64'h9e3779b97f4a7c15;
+    hash = (hash ^ (hash >> 30)) * 64'hbf58476d1ce4e5b9;
+    hash = (hash ^ (hash >> 27)) * 64'h94d049bb133111eb;
+    return hash ^ (hash >> 31);
   endfunction
 
   function automatic int unsigned random32();
@@ -302,9 +301,9 @@ package rra_bench_pkg;
   bit mem_reset_pending = 1'b0;
   realtime mem_reset_window_end = 0.0;
 
+  // the configuration in force, and every other one that may come into force before the next hand-off
   logic [6:0] interleave_now = DEFAULT_INTERLEAVE;
-  logic [6:0] interleave_next = DEFAULT_INTERLEAVE;
-  bit interleave_changing = 1'b0;
+  logic [6:0] interleave_coming[$];
 
   longint unsigned corrected_total = 0;
   longint unsigned poisoned_total = 0;
@@ -340,7 +339,6 @@ package rra_bench_pkg;
     request.plan = PLAN_NONE;
     request.plan_beat = -1;
     request.plan_position = -1;
-    request.subs_allowed = '0;
     request.state = STATE_ACCEPTED;
     request.sub = -1;
     request.slot = -1;
@@ -377,6 +375,18 @@ package rra_bench_pkg;
     requests[id].reset_window_end = mem_reset_window_end;
   endfunction
 
+  function automatic bit interleave_allows(logic [45:0] addr, int sub);
+    if (interleave_sub(addr, interleave_now) == 2'(sub)) begin
+      return 1'b1;
+    end
+    foreach (interleave_coming[i]) begin
+      if (interleave_sub(addr, interleave_coming[i]) == 2'(sub)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic int board_accept(request_t descriptor);
     request_t request;
     int id;
@@ -385,10 +395,6 @@ package rra_bench_pkg;
     request.ldid = request.header[19:16];
     request.addr = request.header[65:20];
     request.state = STATE_ACCEPTED;
-    request.subs_allowed = 4'b0001 << interleave_sub(request.addr, interleave_now);
-    if (interleave_changing) begin
-      request.subs_allowed = request.subs_allowed | (4'b0001 << interleave_sub(request.addr, interleave_next));
-    end
     if (drain_window) begin
       fail($sformatf("header %h taken while rate_sel and rate_ack differ", request.header));
     end
@@ -424,9 +430,9 @@ package rra_bench_pkg;
     if (drain_window) begin
       fail($sformatf("hand-off of sub %0d slot %0d while rate_sel and rate_ack differ", sub, slot));
     end
-    if (!requests[id].subs_allowed[sub]) begin
-      fail($sformatf("tag %h address %h handed to sub %0d, interleave %h allows mask %b", requests[id].tag, addr, sub,
-                     interleave_now, requests[id].subs_allowed));
+    if (!interleave_allows(addr, sub)) begin
+      fail($sformatf("tag %h address %h handed to sub %0d under interleave %h", requests[id].tag, addr, sub,
+                     interleave_now));
     end
     if (slot_busy[sub][slot]) begin
       fail($sformatf("sub %0d slot %0d offered while the read of tag %h is still pending", sub, slot,
@@ -592,8 +598,7 @@ package rra_bench_pkg;
     outstanding.delete();
     waiting_handoff.delete();
     interleave_now = DEFAULT_INTERLEAVE;
-    interleave_next = DEFAULT_INTERLEAVE;
-    interleave_changing = 1'b0;
+    interleave_coming.delete();
     mem_reset_pending = 1'b0;
     corrected_total = 0;
     poisoned_total = 0;

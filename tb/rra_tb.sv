@@ -205,16 +205,21 @@ module rra_tb;
   string test = "workload";
   real core_period = 0.888889;
   int seed = 1;
-  logic [15:0] next_tag = 16'h0100;
+  logic [15:0] tag_count = 16'h0001;
   realtime watchdog_ns = 200000.0;
   int phy_changes_seen = 0;
 
-  // helpers
+  // requests, registers and waits
+
+  // an odd multiplier spreads the count over all sixteen tag bits and repeats no tag
+  function automatic logic [15:0] fresh_tag();
+    tag_count++;
+    return 16'(tag_count * 16'h9e37);
+  endfunction
 
   function automatic request_t new_request(int sub, int plan);
     request_t request;
-    request = make_request(address_for(sub, interleave_now), next_tag, 4'(below(16)), plan);
-    next_tag++;
+    request = make_request(address_for(sub, interleave_now), fresh_tag(), 4'(below(16)), plan);
     return request;
   endfunction
 
@@ -340,13 +345,21 @@ module rra_tb;
     return value[1:0] == written[1:0] || (written[1:0] == 2'd3 && value[1:0] == 2'd2);
   endfunction
 
+  // the write response carries the configuration still in force
+  task automatic write_interleave(input logic [6:0] value);
+    logic [31:0] response;
+    interleave_coming.push_back(value);
+    u_ring.access(2'd2, REG_INTERLEAVE, {25'b0, value}, response);
+    if (!interleave_matches(response, interleave_now)) begin
+      fail($sformatf("write response of INTERLEAVE %h with %h in force", response, interleave_now));
+    end
+  endtask
+
   task automatic change_interleave(input logic [6:0] value);
     logic [31:0] readback;
     logic [31:0] status;
     int polls;
-    interleave_next = value;
-    interleave_changing = 1'b1;
-    u_ring.write(REG_INTERLEAVE, {25'b0, value});
+    write_interleave(value);
     polls = 0;
     forever begin
       repeat (12) @(posedge ring_clk);
@@ -363,7 +376,7 @@ module rra_tb;
       end
     end
     interleave_now = value;
-    interleave_changing = 1'b0;
+    interleave_coming.delete();
     note($sformatf("interleave %h in force", value));
   endtask
 
@@ -389,7 +402,7 @@ module rra_tb;
     end
   end
 
-  // settings of the agents shared by most runs
+  // agent settings common to most runs
 
   task automatic defaults();
     u_link.gap_percent = 10;
@@ -785,8 +798,7 @@ module rra_tb;
         u_link.pending.push_back(request);
         if (round % 5 == 1) begin
           // a second request for the same address
-          request = make_request(request.addr, next_tag, 4'(below(16)), PLAN_NONE);
-          next_tag++;
+          request = make_request(request.addr, fresh_tag(), 4'(below(16)), PLAN_NONE);
           u_link.pending.push_back(request);
         end else if (round % 5 == 3) begin
           // a second request with the same tag
@@ -839,7 +851,7 @@ module rra_tb;
     u_link.first_cycle_header = 1'b1;
     flushes = u_scheduler.flush_count;
     fork
-      u_resets.core_pulse(25.0);
+      u_resets.core_pulse(40.0);
       begin
         #5.0;
         u_scheduler.hold_issue = 1'b1;
@@ -914,7 +926,7 @@ module rra_tb;
       beats_before = u_scheduler.first_cycle_beats;
 
       // the first pass holds the reset until the flush could end inside it, the second ends it with bursts still due
-      u_resets.mem_pulse(pass == 0 ? 400.0 : 12.0);
+      u_resets.mem_pulse(pass == 0 ? 400.0 : 36.0);
       u_scheduler.hold_ready = 1'b0;
       wait_flush(flushes, "memory reset");
       check_flush_load("memory reset");
@@ -927,6 +939,46 @@ module rra_tb;
     if (rate_sel != 1'b1) begin
       fail("rate_sel moved in a memory reset alone");
     end
+    // a second memory reset while the first flush waits for its poisoned lines, which have no credit
+    use_up_credits();
+    send(60, -1, PLAN_NONE);
+    core_cycles(800);
+    flushes = u_scheduler.flush_count;
+    u_resets.mem_pulse(40.0);
+    waited = 0;
+    while (!(u_scheduler.flush_state == u_scheduler.FLUSH_DONE && sched_flush) && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(40);
+    if (!(u_scheduler.flush_state == u_scheduler.FLUSH_DONE && sched_flush)) begin
+      fail("sched_flush did not wait for the poisoned lines");
+    end
+    u_resets.mem_pulse(40.0);
+    u_link.credit_mode = u_link.CREDIT_LEVEL;
+    wait_flush(flushes, "memory reset during a flush");
+    wait_quiet(30000.0, "after the memory reset during a flush");
+
+    // a memory reset just after sched_flush fell, while sched_flush_done is still high, needs a second handshake
+    u_scheduler.done_hold_cycles = 60;
+    send(200, -1, PLAN_NONE);
+    core_cycles(300);
+    flushes = u_scheduler.flush_count;
+    u_resets.mem_pulse(40.0);
+    waited = 0;
+    while (!u_scheduler.flush_fell && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    u_resets.mem_pulse(40.0);
+    wait_flush(flushes + 1, "memory reset after a flush");
+    u_scheduler.done_hold_cycles = 0;
+    note($sformatf("%0d flushes began while sched_flush_done was high", u_scheduler.early_flushes));
+    if (u_scheduler.reflush_owed) begin
+      fail("a flush that began while sched_flush_done was high ended without a new handshake");
+    end
+    wait_quiet(30000.0, "after the memory reset after a flush");
+
     by_reset = 0;
     foreach (requests[i]) begin
       if (requests[i].answered_by_reset) begin
@@ -943,7 +995,6 @@ module rra_tb;
   task automatic run_ring_reset();
     logic [31:0] value;
     logic rate_before;
-    int packets;
     defaults();
     switch_rate(1'b1);
     change_interleave(7'h2d);
@@ -970,31 +1021,55 @@ module rra_tb;
       fail("rate_sel moved in a ring reset");
     end
     expect_register(REG_STATUS, 32'h7, 32'h7, "STATUS after a ring reset");
+    expect_register(REG_RATE, 32'h1, 32'h1, "RATE after a ring reset");
     wait_quiet(30000.0, "after the ring reset");
 
     // a ring reset stops a running change, which then never applies
     u_link.stall = 1'b1;
     send(40, -1, PLAN_NONE);
     core_cycles(400);
-    interleave_next = 7'h02;
-    interleave_changing = 1'b1;
-    u_ring.write(REG_INTERLEAVE, 32'h02);
+    write_interleave(7'h02);
     repeat (20) @(posedge ring_clk);
     expect_register(REG_STATUS, 32'h8, 32'h8, "STATUS while the stalled link holds a change");
-    packets = u_ring.first_cycle_packets;
     u_resets.ring_pulse(40.0);
-    interleave_changing = 1'b0;
+    interleave_coming.delete();
     repeat (8) @(posedge ring_clk);
     expect_register(REG_INTERLEAVE, 32'h7f, 32'h2d, "INTERLEAVE after a ring reset stopped a change");
     u_link.stall = 1'b0;
     wait_quiet(30000.0, "after the stopped change");
     expect_register(REG_STATUS, 32'h2f, 32'h07, "STATUS after the stopped change");
+
+    // a ring reset stops a rate switch held by the stalled link, and RATE returns to the rate in force
+    u_link.stall = 1'b1;
+    send(40, -1, PLAN_NONE);
+    core_cycles(400);
+    u_ring.write(REG_RATE, 32'h0);
+    repeat (20) @(posedge ring_clk);
+    expect_register(REG_STATUS, 32'h9, 32'h9, "STATUS while the stalled link holds a switch");
+    u_resets.ring_pulse(40.0);
+    repeat (8) @(posedge ring_clk);
+    expect_register(REG_RATE, 32'h1, 32'h1, "RATE after a ring reset stopped a switch");
+    if (rate_sel != 1'b1) begin
+      fail("rate_sel is not the rate in force after a ring reset stopped a switch");
+    end
+    u_link.stall = 1'b0;
+    wait_quiet(30000.0, "after the stopped switch");
+    expect_register(REG_STATUS, 32'h2f, 32'h07, "STATUS after the stopped switch");
     send(100, -1, PLAN_NONE);
-    wait_quiet(20000.0, "traffic after the stopped change");
+    wait_quiet(20000.0, "traffic after the stopped switch");
+
+    // the ring keeps its copies of the counters
+    check_counters("before the last ring reset");
+    u_resets.ring_pulse(40.0);
+    expect_register(REG_CORRECTED, '1, saturated(corrected_total), "CORRECTED right after a ring reset");
+    expect_register(REG_POISONED, '1, saturated(poisoned_total), "POISONED right after a ring reset");
   endtask
 
   task automatic run_config();
     logic [6:0] settings[7];
+    logic [31:0] value;
+    int changes;
+    int polls;
     defaults();
     settings = '{7'h49, 7'h60, 7'h0e, 7'h25, 7'h1e, 7'h07, 7'h02};
     send(200, -1, PLAN_NONE);
@@ -1004,6 +1079,38 @@ module rra_tb;
       send(140, -1, PLAN_NONE);
     end
     wait_quiet(30000.0, "config");
+
+    // with a change running and a second one waiting, a waiting rate switch goes first
+    u_link.stall = 1'b1;
+    send(40, -1, PLAN_RANDOM);
+    core_cycles(400);
+    write_interleave(7'h49);
+    write_interleave(7'h0e);
+    u_ring.write(REG_RATE, 32'h1);
+    changes = u_phy.changes;
+    u_link.stall = 1'b0;
+    polls = 0;
+    forever begin
+      repeat (4) @(posedge ring_clk);
+      read_register(REG_INTERLEAVE, value);
+      if (interleave_matches(value, 7'h0e)) begin
+        break;
+      end
+      polls++;
+      if (polls > 600) begin
+        fail($sformatf("the waiting change never came into force, INTERLEAVE %h", value));
+        break;
+      end
+    end
+    if (u_phy.changes == changes) begin
+      fail("the waiting change ran before the waiting rate switch");
+    end
+    wait_sequence_end();
+    interleave_now = 7'h0e;
+    interleave_coming.delete();
+    expect_register(REG_STATUS, 32'h7, 32'h7, "STATUS after the queued sequences");
+    send(200, -1, PLAN_RANDOM);
+    wait_quiet(30000.0, "after the queued sequences");
   endtask
 
   task automatic run_rate();

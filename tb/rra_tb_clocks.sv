@@ -36,10 +36,10 @@ module rra_tb_clocks (
     initial begin
       real start;
       longint edges;
-      longint unsigned z;
+      longint unsigned hash;
       wait (configured);
-      z = rra_bench_pkg::mix64(phase_seed * 64'd7919 + 64'(i));
-      #(periods[i] * real'(z % 1000) / 1000.0 + 0.001);
+      hash = rra_bench_pkg::mix64(phase_seed * 64'd7919 + 64'(i));
+      #(periods[i] * real'(hash % 1000) / 1000.0 + 0.001);
       start = $realtime;
       edges = 0;
       forever begin
@@ -49,9 +49,5 @@ module rra_tb_clocks (
       end
     end
   end
-
-  function automatic real period(int which);
-    return periods[which];
-  endfunction
 
 endmodule

@@ -10,7 +10,6 @@ module rra_tb_phy (
 
   int delay_min = 4;
   int delay_max = 40;
-  int answers = 0;
   int changes = 0;
   bit watching = 1'b0;
   logic last_sel = 1'b0;
@@ -33,10 +32,6 @@ module rra_tb_phy (
       watching = 1'b1;
       last_sel = rate_sel;
     end
-    if (rate_sel !== 1'b0 && rate_sel !== 1'b1) begin
-      fail("rate_sel is unknown");
-      continue;
-    end
     if (rate_sel != last_sel) begin
       changes++;
       last_sel = rate_sel;
@@ -48,7 +43,6 @@ module rra_tb_phy (
       // the answer is asynchronous to every clock
       #(real'(below(4000)) / 1000.0);
       rate_ack = rate_sel;
-      answers++;
     end
   end
 

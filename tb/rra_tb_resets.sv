@@ -13,18 +13,13 @@ module rra_tb_resets (
   import rra_bench_pkg::*;
 
   real core_period = 0.888889;
-  realtime core_fell_at = 0.0;
-  realtime mem_fell_at = 0.0;
   realtime mem_rose_at = 0.0;
-  realtime ring_fell_at = 0.0;
-  int core_resets = 0;
-  int mem_resets = 0;
-  int ring_resets = 0;
 
   initial begin
     core_rst_n = 1'b0;
     mem_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    void'($value$plusargs("period_ns=%f", core_period));
   end
 
   function automatic real mem_period();
@@ -46,8 +41,6 @@ module rra_tb_resets (
   task automatic core_pulse(input real hold_ns);
     #(real'(below(1000)) / 1000.0);
     core_rst_n = 1'b0;
-    core_fell_at = $realtime;
-    core_resets++;
     board_core_reset();
     #(hold_ns);
     @(posedge core_clk);
@@ -58,8 +51,6 @@ module rra_tb_resets (
   task automatic mem_pulse(input real hold_ns);
     #(real'(below(1000)) / 1000.0);
     mem_rst_n = 1'b0;
-    mem_fell_at = $realtime;
-    mem_resets++;
     board_mem_reset($realtime, 4.0 * mem_period());
     #(hold_ns);
     if (rate_ack) begin
@@ -75,8 +66,6 @@ module rra_tb_resets (
   task automatic ring_pulse(input real hold_ns);
     #(real'(below(1000)) / 1000.0);
     ring_rst_n = 1'b0;
-    ring_fell_at = $realtime;
-    ring_resets++;
     #(hold_ns);
     @(posedge ring_clk);
     #0.2;
@@ -88,10 +77,6 @@ module rra_tb_resets (
     #(real'(below(1000)) / 1000.0);
     ring_rst_n = 1'b0;
     mem_rst_n = 1'b0;
-    mem_fell_at = $realtime;
-    ring_fell_at = $realtime;
-    mem_resets++;
-    ring_resets++;
     board_mem_reset($realtime, 4.0 * mem_period());
     #(hold_ns);
     @(posedge ring_clk);

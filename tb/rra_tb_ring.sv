@@ -31,7 +31,6 @@ module rra_tb_ring (
   logic [31:0] results[int];
   int next_ticket = 0;
   int packets_seen = 0;
-  int requests_served = 0;
   int first_cycle_packets = 0;
   bit in_reset = 1'b1;
 
@@ -116,7 +115,6 @@ module rra_tb_ring (
       end
       return;
     end
-    requests_served++;
     if (ring_out_data[47:32] != {KIND_RESPONSE, NODE, register}) begin
       fail($sformatf("ring request %h answered as %h", packet, ring_out_data));
     end

@@ -87,9 +87,15 @@ module rra_tb_scheduler (
   int flush_count = 0;
   int done_wait = 0;
   bit flushing = 1'b0;
+  bit core_flush_owed = 1'b1;
+  int done_hold_cycles = 0;
+  int hold_left = 0;
+  bit flush_fell = 1'b0;
+  bit reflush_owed = 1'b0;
+  int early_flushes = 0;
+  int quiet_cycles = 0;
   bit offer_open = 1'b0;
   logic [52:0] offer_fields = '0;
-  longint core_cycle = 0;
 
   logic [319:0] rddata[4];
   logic [7:0] rdvalid[4];
@@ -161,39 +167,50 @@ module rra_tb_scheduler (
     return issued[sub].size() != 0 && issued[sub][0].due_cycle <= mem_cycle[sub] + 1;
   endfunction
 
+  function automatic void stop_and_drop();
+    flushing = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      while (waiting[s].size() != 0) begin
+        read_t dropped;
+        dropped = waiting[s].pop_front();
+        board_drop(dropped.id);
+      end
+    end
+  endfunction
+
   // hand-off and flush, on core_clk
   initial forever begin
     bit ready;
     logic [52:0] fields;
 
     @(posedge core_clk);
-    core_cycle++;
     #(core_drive_delay);
 
     if (!core_rst_n) begin
       sched_ready = 1'b0;
       offer_open = 1'b0;
+      core_flush_owed = 1'b1;
       continue;
+    end
+    if (core_flush_owed && sched_valid) begin
+      fail($sformatf("hand-off of sub %0d slot %0d offered before the flush that follows a core reset", sched_sub,
+                     sched_slot));
     end
 
     case (flush_state)
       FLUSH_IDLE: begin
         if (sched_flush) begin
+          reflush_owed = 1'b0;
           flush_state = FLUSH_DRAINING;
           flush_count++;
-          flushing = 1'b1;
           done_wait = below(done_delay_max + 1);
           board_flush_seen();
           flush_dropped = waiting_count();
           flush_returned = issued_count();
           for (int s = 0; s < 4; s++) begin
             flush_returned += active[s] ? 1 : 0;
-            while (waiting[s].size() != 0) begin
-              read_t dropped;
-              dropped = waiting[s].pop_front();
-              board_drop(dropped.id);
-            end
           end
+          stop_and_drop();
         end
       end
       FLUSH_DRAINING: begin
@@ -212,13 +229,41 @@ module rra_tb_scheduler (
       end
       default: begin
         if (!sched_flush) begin
-          flush_fell_at = $realtime;
-          sched_flush_done = 1'b0;
-          flushing = 1'b0;
-          flush_state = FLUSH_IDLE;
+          if (!flush_fell) begin
+            flush_fell = 1'b1;
+            quiet_cycles = 8;
+            flush_fell_at = $realtime;
+            hold_left = done_hold_cycles;
+            if (!reflush_owed) begin
+              core_flush_owed = 1'b0;
+              flushing = 1'b0;
+            end
+          end
+          if (hold_left > 0) begin
+            hold_left--;
+          end else begin
+            sched_flush_done = 1'b0;
+            flush_fell = 1'b0;
+            flush_state = FLUSH_IDLE;
+          end
+        end else if (flush_fell) begin
+          // a flush that begins while sched_flush_done is still high must start with a new handshake
+          flush_fell = 1'b0;
+          reflush_owed = 1'b1;
+          early_flushes++;
+          stop_and_drop();
         end
       end
     endcase
+
+    // no slot is allocated until eight cycles after sched_flush falls
+    if (quiet_cycles > 0) begin
+      quiet_cycles--;
+      if (sched_valid) begin
+        fail($sformatf("hand-off of sub %0d slot %0d offered %0d cycles after sched_flush fell", sched_sub, sched_slot,
+                       7 - quiet_cycles));
+      end
+    end
 
     fields = {sched_sub, sched_slot, sched_addr};
     if (sched_valid && sched_flush && !(offer_open && fields == offer_fields)) begin

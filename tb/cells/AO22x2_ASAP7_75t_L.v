@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module AO22x2_ASAP7_75t_L (
     output Y,
     input  A1,
