@@ -197,8 +197,17 @@ module rra_rx (
     assign land_write_address = write_address_q;
     assign land_write_data    = write_data_q;
 
-    // publish with the half B write
-    assign cq_push      = write_enable_q & write_address_q[0];
-    assign cq_push_slot = write_address_q[5:1];
+    // Publish with the half B write, from the rising-edge state that feeds the write register. Taken from
+    // the falling-edge register, the push left the queue half a cycle, 21 ps of slack at placement.
+    logic [4:0] publish_slot_q;
+
+    always_ff @(posedge clk) begin
+        if (complete_a) begin
+            publish_slot_q <= tag_head_q;
+        end
+    end
+
+    assign cq_push      = complete & half_b_q & !clear;
+    assign cq_push_slot = publish_slot_q;
 
 endmodule
