@@ -249,6 +249,51 @@ Crossings
 
 Every crossing path is bounded by ``set_max_delay`` with ``-ignore_clock_latency``, at most 0.8 ns, and has no hold check. The Gray pointers take 0.64 ns, the 0.8 ns skew limit less 80 ps of launch skew and 80 ps of capture skew, and each pointer's synchronizers are placed together.
 
+Size
+----
+
+The first synthesis of the complete RTL, flat at the slow corner, gave 72,641 cells and 9,977 um2 of cells, with 14,887 flops. The plan's estimate of about 48,000 instances is corrected to about 73,000 cells at synthesis and 75,000 placed instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - ``u_packer``
+     - 32,341
+     - 5,980
+     - 4,256
+   * - ``g_sub[*].u_rx`` (four)
+     - 19,457
+     - 4,536
+     - 2,824
+   * - ``g_lane[*].u_lane`` (two)
+     - 9,492
+     - 1,926
+     - 1,411
+   * - ``u_req``
+     - 6,394
+     - 1,208
+     - 823
+   * - ``g_sub[*].u_cq`` (four)
+     - 4,224
+     - 776
+     - 546
+   * - ``u_ring_node``
+     - 1,261
+     - 342
+     - 181
+   * - ``u_arb``
+     - 370
+     - 80
+     - 48
+
+The unit figures come from a synthesis that keeps the units apart and are within 1.5% of the flat netlist. The packer holds 44% of the cells, in its eight line buffers, the multiplexers that build header and data flits from them, and the CRC over 528 bits. ``DECODE_LANES`` = 1 would give about 67,900 cells, which is nearer the estimate, but it returns only 500 lines per thousand cycles, so the design keeps two lanes.
+
+With the macro outlines (4,963 um2) the instances take 14,939 um2. At 56% the core needs 26,677 um2, which as a 3:2 rectangle is 200.0 by 133.4 um. The core is 3,704 sites by 494 rows (200.016 by 133.38 um) and the die is 206.55 by 137.70 um.
+
 Floorplan
 ---------
 

@@ -1,0 +1,3 @@
+# physical design flow: synth, floorplan, place, cts, route, final
+include flow/flow.mk
+include tests/tests.mk

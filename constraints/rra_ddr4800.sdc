@@ -1,0 +1,25 @@
+source constraints/rra_clocks.tcl
+source constraints/rra_variation.tcl
+
+# functional mode: scan is off and the test controller holds the scan inputs low
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# both channel muxes pass memb_clk
+set_case_analysis 0 [get_pins {u_clock_mux*.u_merge.u_cell/A2}]
+set_case_analysis 1 [get_pins {u_clock_mux*.u_merge.u_cell/B2}]
+
+set memory_clocks memb_clk
+source constraints/rra_ports.tcl
+source constraints/rra_crossings.tcl
+
+# mux select handshake between the raw memory clocks
+set_max_delay 800 -ignore_clock_latency -from [get_clocks mema_clk] -to [get_clocks memb_clk]
+set_false_path -hold -from [get_clocks mema_clk] -to [get_clocks memb_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks memb_clk] -to [get_clocks mema_clk]
+set_false_path -hold -from [get_clocks memb_clk] -to [get_clocks mema_clk]
+
+# scan outputs follow the chain ends, which only shifting reads
+set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -1,0 +1,105 @@
+FLOW_WORK ?= build/flow
+NUM_CORES ?= 8
+DECODE_LANES ?= 2
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rra/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/rra/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+# The platform sets its own list after the design's, so the flow's list goes on the command line.
+# Synthesis must not map to scan flops, but once they are swapped in, repair may size them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+synth synth_area: FLOW_DONT_USE += SDF*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	VERILOG_FILES='$(abspath $(RTL_FILES))' \
+	DECODE_LANES=$(DECODE_LANES) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+STAGE = STAGE_VARIABLES='DECODE_LANES=$(DECODE_LANES) $(FLOW_DONT_USE)' flow/stage.sh $(FLOW_STAMPS)
+
+FLOW_COMMON = flow/config.mk $(wildcard constraints/rra_flow.sdc constraints/*.tcl)
+
+.PHONY: synth synth_area floorplan place cts route final
+
+synth:
+	$(STAGE) synth - $(RTL_FILES) $(FLOW_COMMON) flow/synth.mk -- \
+		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+synth_area: synth
+	$(STAGE) synth_area synth flow/synth_area.tcl -- \
+		$(ORFS) run-yosys RUN_YOSYS_ARGS='-c $(CURDIR)/flow/synth_area.tcl'
+
+floorplan: synth
+	$(STAGE) floorplan - $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_COMMON) \
+		flow/floorplan.mk flow/scan_swap.tcl flow/macros.tcl flow/power.tcl -- \
+		$(ORFS) do-floorplan
+
+place: floorplan
+	$(STAGE) place floorplan flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl -- \
+		$(ORFS) do-place
+
+cts: place
+	$(STAGE) cts place -- $(ORFS) do-cts
+
+route: cts
+	$(STAGE) route cts -- $(ORFS) do-route
+
+final: route
+	$(STAGE) final route -- $(ORFS) do-finish
+
+# timing of a stage's database in each sign-off mode, from its own SDC
+TIMING_STAGE ?= 3_place
+TIMING_MODES = ddr6400 ddr4800 shift
+
+.PHONY: timing
+timing:
+	for mode in $(TIMING_MODES); do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$$mode \
+			TIMING_MODE=$$mode TIMING_ODB=$(abspath $(FLOW_RESULTS))/$(TIMING_STAGE).odb \
+			TIMING_REPORT=$(abspath $(FLOW_REPORTS))/timing_$(TIMING_STAGE)_$$mode.txt || exit 1; \
+	done
+
+# layout picture of a stage's database
+PICTURE_STAGE ?= 3_place
+PICTURE ?= runs/place.png
+
+.PHONY: picture
+picture:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$(PICTURE_STAGE) \
+		PICTURE_ODB=$(abspath $(FLOW_RESULTS))/$(PICTURE_STAGE).odb PICTURE=$(abspath $(PICTURE))
+	convert $(PICTURE) -colors 16 $(PICTURE)
+
+# static drop estimate on the placed database, typical corner
+.PHONY: ir
+ir:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir.tcl RUN_LOG_NAME_STEM=ir \
+		IR_ODB=$(abspath $(FLOW_RESULTS))/3_place.odb IR_REPORT=$(abspath $(FLOW_REPORTS))/ir.txt
+
+# global route of the placed database, for the track use by layer over the landing band
+.PHONY: congestion
+congestion:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+		CONGESTION_ODB=$(abspath $(FLOW_RESULTS))/3_place.odb CONGESTION_REPORT=$(abspath $(FLOW_REPORTS))/congestion.txt
+
+# floorplan and scan targets on the placed database; cells are held to the keep-outs once legal
+CHECK_STAGE ?= 3_place
+CHECK_LEGAL = $(if $(filter 3_1% 3_2% 3_3%,$(CHECK_STAGE)),0,1)
+
+.PHONY: check_floorplan
+check_floorplan:
+	PLACED_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOW_CONFIG=flow/config.mk \
+		CHECK_LEGAL=$(CHECK_LEGAL) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# the check must fail on a database with a pin on the wrong edge
+.PHONY: check_floorplan_bad_input
+check_floorplan_bad_input:
+	PLACED_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb BAD_ODB=$(FLOW_WORK)/wrong_pin_side.odb \
+		openroad -exit -no_init tests/cases/check_floorplan_wrong_pin_side.tcl
+	if PLACED_ODB=$(FLOW_WORK)/wrong_pin_side.odb SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOW_CONFIG=flow/config.mk \
+		openroad -exit -no_init scripts/check_floorplan.tcl; then \
+		echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
