@@ -1,0 +1,138 @@
+Constraints
+===========
+
+The block has one SDC for each sign-off mode and one for the flow, all in ps and fF, built from shared files in ``constraints/``. Clocks are defined on their ports and reach the registers through the clock roots and muxes, so no generated clock is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - used by
+     - contents
+   * - ``rra_ddr6400.sdc``
+     - sign-off, mode ``ddr6400``
+     - functional clocks, both muxes pass ``mema_clk``
+   * - ``rra_ddr4800.sdc``
+     - sign-off, mode ``ddr4800``
+     - functional clocks, both muxes pass ``memb_clk``
+   * - ``rra_shift.sdc``
+     - sign-off, mode ``shift``
+     - ``scan_clk`` through every root, scan enable held
+   * - ``rra_flow.sdc``
+     - the flow
+     - both memory clocks behind the muxes, physically exclusive, scan enable free
+   * - ``rra_clocks.tcl``, ``rra_ports.tcl``, ``rra_crossings.tcl``, ``rra_variation.tcl``
+     - the SDCs above
+     - clocks and uncertainty, port budgets, crossing bounds, derating
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ps)
+     - setup uncertainty (ps)
+     - modes
+   * - ``core_clk``
+     - 888.889
+     - 25
+     - ``ddr6400``, ``ddr4800``
+   * - ``mema_clk``
+     - 1,250
+     - 35
+     - ``ddr6400``, ``ddr4800``, ``shift`` (raw synchronizers only)
+   * - ``memb_clk``
+     - 1,666.667
+     - 45
+     - ``ddr6400``, ``ddr4800``, ``shift`` (raw synchronizers only)
+   * - ``ring_clk``
+     - 4,000
+     - 100
+     - ``ddr6400``, ``ddr4800``
+   * - ``scan_clk``
+     - 10,000
+     - 100
+     - ``shift``
+
+Hold uncertainty is 10 ps on every clock. Both memory clocks exist in both functional modes, because the mux select synchronizers sit on the raw source clocks. The mode picks the rate by case analysis on the enable inputs of the merge cells (``u_clock_mux0/u_merge/u_cell`` and ``u_clock_mux1/u_merge/u_cell``, pins ``A2`` and ``B2``), and ``scan_mode`` is held at 0. In ``shift`` both ``scan_mode`` and ``scan_en`` are held at 1, so every root passes ``scan_clk``.
+
+Derating is 5% early and late on cells and nets. The register files have a typical Liberty view only, so their cell delays take 10%.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers (``at_mean_arrival``), as the specification requires, and every port has a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max / min (ps)
+     - output max / min (ps)
+   * - ``req_*``
+     - ``core_clk``
+     - 400 / 0
+     - 400 / 0
+   * - ``sched_*``, ``flit_*``, ``crd_*``
+     - ``core_clk``
+     - 356 / 0
+     - 356 / 0
+   * - ``dfi*_rddata*``
+     - selected memory clock
+     - 40% of the period (500 or 667) / 30
+     -
+   * - ``dfi*_rdtag*``
+     - selected memory clock
+     - 45% of the period (563 or 750) / 0
+     -
+   * - ``ring_*``
+     - ``ring_clk``
+     - 2,000 / 0
+     - 2,000 / 0
+   * - every port in ``shift``
+     - ``scan_clk``
+     - 4,000 / 0
+     - 4,000 / 0
+
+The scheduler hand-off has no budget of its own in the requirements and takes the flit output's 356 ps. The ready outputs take the budget of their interface.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+Each crossing between asynchronous clocks is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never by a clock group, so that every crossing path keeps a bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - paths
+     - bound (ps)
+     - reason
+   * - completion pointers, channel clocks to the first synchronizer stage in the core
+     - 640
+     - the 800 ps skew limit less 80 ps of launch skew and 80 ps of capture skew
+   * - other channel-to-core and core-to-channel paths
+     - 800
+     - queue words qualified by the pointer, resets and flush levels through synchronizers
+   * - ring to core and core to ring
+     - 800
+     - drain, configuration and snapshot handshakes, data held while its request or acknowledge is high
+   * - ring to the raw memory clocks and back
+     - 800
+     - mux select into its synchronizers, leg state back to the ring
+   * - between the raw memory clocks
+     - 800
+     - the glitch-free handshake between the two legs of each mux
+   * - ``core_rst_n``, ``mem_rst_n``, ``ring_rst_n``, ``rate_ack``
+     - 800
+     - asynchronous inputs into synchronizers
+
+800 ps is the longest ``set_max_delay`` that the specification allows.
+
+Flow constraints
+----------------
+
+The flow's SDC leaves the mux selects free and declares ``mema_clk`` and ``memb_clk`` physically exclusive, so that one tree behind each mux is built and repaired for both rates. The DFI inputs carry the budgets of both rates. ``scan_en`` is left free with a zero input delay, because the flow neither buffers nor repairs a net under case analysis, and the scan chain ends take every functional clock so that each chain is timed on its own clock as while shifting. The flow SDC is read again after the clock tree, as ``at_mean_arrival`` then adds each clock's reference pin.

@@ -1,18 +1,39 @@
 # Read response aligner
 
-The read response aligner (`rra`) returns read data in a CXL Type-3 memory expander. It takes MemRd headers from the transaction layer, hands each read to the DRAM scheduler with a landing slot, captures the DFI read data of two DDR5 channels (four 40-bit subchannels) into 20 landing SRAMs, corrects one 4-bit symbol per beat with a Reed-Solomon RS(10,8) code, and returns the lines as 68-byte flits, four lines in five flits. It is one flat ASAP7 block of about 48,000 instances and 21 register-file macros, to be closed at 1,125 MHz in DDR5-6400, DDR5-4800 and scan shift on one routed database.
+The read response aligner (`rra`) returns read data in a CXL Type-3 memory expander. It takes MemRd headers from the transaction layer, hands each read to the DRAM scheduler with a landing slot, captures the DFI read data of two DDR5 channels (four 40-bit subchannels) into 20 landing register files, corrects one 4-bit symbol per beat with a Reed-Solomon RS(10,8) code, and returns the lines as 68-byte flits, four lines in five flits. It is one flat ASAP7 block of about 75,000 placed instances and 21 register-file macros, to be closed at 1,125 MHz in DDR5-6400, DDR5-4800 and scan shift on one routed database.
 
-The specification is in `doc/` (reStructuredText): `specification.rst` (units, pipeline, latency and buffer derivations, clocks, floorplan), `interface.rst` (ports, formats, registers, resets and every case where requests meet), `design_review.rst`, `model_check.rst` and `constraints.rst`.
+![placement](runs/place.png)
+
+The placement above (run `place-3`) shows the 20 landing macros in two tiers above the receive band, one group of five per subchannel, and the tag table at the north-west corner.
 
 ## Status
 
-The design is not signed off. The figures below name the run and the commit that made them.
+The design is not signed off. It is placed, with every mode met at the slow corner before the clock tree. The clock tree, routing, GDS and the whole `signoff` run are still open, and `signoff/pending` lists what is known to fail.
 
-| target | limit | measured | source |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained return | 800 lines per 1000 core cycles (57.6 GB/s) | not yet recorded | bench `workload` |
-| read latency margin | at least 0 ps | not yet recorded | bench `latency` |
-| core clock | 1,125 MHz at SS, 0.63 V, 100 C, 5% OCV | not yet recorded | placement |
+| sustained return | at least 800 lines per 1000 core cycles (57.6 GB/s) | 800 (57.6 GB/s) | bench `workload`, `signoff --only bench` at `ac7dff5` |
+| read latency margin | at least 0 ps | 2,144 ps (12.63 ns of 14.78 ns at DDR5-6400, 13.86 ns of 16.44 ns at DDR5-4800) | bench `latency`, same run |
+| line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` at `93c1aca` |
+| mutants | 26 of 30 and 14 of 20 | passed, 7 survivors listed in `runs/bench.rst` | `signoff --only mutants` at `811f8f3` |
+| core clock, setup | 1,125 MHz at SS, 0.63 V, 100 C, 5% OCV | +44.7 ps, placed, ideal clocks | `place-3` at `eae9601` |
+| memory clocks, setup | 800 and 600 MHz | +47.6 ps and +245.9 ps, placed, ideal clocks | `place-3` |
+| ring and scan clocks, setup | 250 and 100 MHz | +1,718 ps and +710.7 ps, placed, ideal clocks | `place-3` |
+| hold | at FF, every mode | not measured on a built tree | |
+| utilization at synthesis | 56% | 56.0% (60.6% after placement repair) | `synthesis-1`, `place-3` |
+| outline | 3:2 | die 206.55 by 137.70 um | `place-3` |
+| global-route overflow | none | none | `place-3` |
+| SLVT share | at most 25% of cells | 12.1% at synthesis | `synthesis-1` |
+| static IR drop | at most 2.5% per rail | 4.83% VDD, 3.28% VSS, estimate before the tree, default activity | `place-3` |
+| clock skew, insertion, DFI insertion match | 80 ps; 350 and 380 ps; 25 ps | not measured | |
+| Gray pointer skew | at most 800 ps | not measured | |
+| rate-switch simulation | 200 switches, no phase under 625 ps | not run to completion | |
+
+The design was sized at its first synthesis: 72,641 cells against the plan's estimate of 48,000, with `DECODE_LANES` = 2, because one lane cannot reach the sustained return (`doc/specification.rst`, Size).
+
+## Documents
+
+The specification is in `doc/` (reStructuredText): `specification.rst` (units, pipeline, latency and buffer derivations, size, clocks, floorplan), `interface.rst` (ports, formats, registers, resets and every case where requests meet), `design_review.rst`, `model_check.rst`, `constraints.rst` and `integration.rst`. `runs/` holds the table of runs and a record of each run that decided something.
 
 ## Tools
 
@@ -22,9 +43,10 @@ The project needs the tools installed on the build machine: the `signoff` comman
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: reference-model tests, `signoff run signoff/rra.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command that CI runs: reference-model tests, the four-state check, `signoff run signoff/rra.toml --only lock,design,bench,mutants`, the flow through placement, the floorplan check and its bad-input case, and `signoff run --early` on the placed database |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make place` | synthesis, floorplan, power grid and placement in `build/flow` |
-| `make signoff` | the whole flow to GDS and every sign-off check |
+| `make timing`, `make congestion`, `make ir`, `make picture` | reports on the placed database |
+| `make scan` | the scan shift simulation of the stitched netlist |
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes.
