@@ -26,36 +26,47 @@ Lines and branches are both at 100%.
 Mutants
 -------
 
-::
+The first run, on the bench as first written::
 
     PASS  mutants      2 of 2 items passed, 468 s
 
-28 of 30 mutants over all modules and 15 of 20 in control logic were caught (93.3% and 75%, against bars of 85% and 70%). The survivors:
+caught 28 of 30 mutants over all modules and 15 of 20 in control logic (93.3% and 75%, against bars of 85% and 70%). Each survivor then got a test written from the specification, and the directed cases of the second review and of the model check were added to the same twelve runs (the runs now take 16.3 s together). The second run, ``--only lock,design,bench,mutants`` with six cores::
+
+    PASS  bench        19 of 19 items passed, 125 s
+    PASS  mutants      2 of 2 items passed, 343 s
+    mutants_percent 96.7, control_mutants_percent 80.0
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 52 40
+   :widths: 8 40 22 30
 
    * - mutant
      - change
-     - test that answers it
+     - new test
+     - outcome
    * - 1
      - ``rra_rate_switch``: ``state == IDLE`` with a state bit stuck at 0, in the start of a configuration change
-     - a configuration write while a rate switch runs and while idle, with the interleave in force checked after
-   * - 10
-     - ``rra``: the core reset left out of subchannel 0's receive port reset
-     - a core reset in the middle of a burst with tags queued. The flush also clears the port, so this reset is a second guard and the mutant may stay a survivor.
+     - configuration written during a rate switch, interleave in force read back in consecutive ring cycles
+     - caught
    * - 91
      - ``rra_req``: a bit of the settle count stuck at 1, shortening the wait after the flush
-     - a MemRd waiting when allocation resumes, with the tag and burst as early as allowed at DDR5-4800
+     - MemRd waiting when allocation resumes, tag and burst as early as allowed, DDR5-4800
+     - caught
+   * - 10
+     - ``rra``: the core reset left out of subchannel 0's receive port reset
+     - core reset in mid-burst with tags queued (8 times)
+     - survives: the flush's drop clears the same registers about 3 ns later, and the queue is held in reset meanwhile
    * - 93, 108
      - ``rra_ring_node``: the counter copy taken while no snapshot is complete
-     - repeated counter reads while errors are counted, each value checked against the counts the bench has seen
+     - counters read every ring cycle under load, each value checked against the counts seen
+     - survive: the copy only takes real counter values sooner
    * - 94
-     - ``rra_req``: the stale ``sched_flush_done`` guard stuck
-     - a scheduler that holds ``sched_flush_done`` high across a core reset
+     - ``rra_req``: the stale ``sched_flush_done`` guard stuck at 1
+     - answer held high across a core reset (21 offsets)
+     - survives: it differs only if done rises with no flush request, or in the same cycle as the request
    * - 107
      - ``rra_arb``: the core reset stuck in the grant register's reset
-     - a core reset in the middle of grants
+     - core reset in the middle of grants (6 times)
+     - survives: the register clears within three cycles, and a reset lasts at least 36
 
-These tests are being added to the bench. Until they run, the survivors stand as listed here.
+The survivors' draw numbers moved by one in the second run (108 and 109 for the counter copy). Each remaining survivor was run against every test and changes nothing seen at the ports.

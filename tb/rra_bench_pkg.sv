@@ -47,6 +47,7 @@ package rra_bench_pkg;
     bit reset_poison_allowed;
     realtime reset_window_end;
     bit answered_by_reset;
+    realtime answered_at;
   } request_t;
 
   typedef struct packed {
@@ -312,6 +313,7 @@ package rra_bench_pkg;
   int answered_order[4] = '{-1, -1, -1, -1};
   bit drain_window = 1'b0;
   int answered_total = 0;
+  int answered_log[$];
   int lost_total = 0;
   int handoffs_total = 0;
   int handoffs_discarded = 0;
@@ -355,6 +357,7 @@ package rra_bench_pkg;
     request.reset_poison_allowed = 1'b0;
     request.reset_window_end = 0.0;
     request.answered_by_reset = 1'b0;
+    request.answered_at = 0.0;
     return request;
   endfunction
 
@@ -684,7 +687,9 @@ package rra_bench_pkg;
     outstanding.delete(position);
     requests[chosen].state = STATE_ANSWERED;
     requests[chosen].answered_by_reset = by_reset;
+    requests[chosen].answered_at = $realtime;
     answered_total++;
+    answered_log.push_back(chosen);
     if (by_reset) begin
       reset_poisoned_total++;
     end else begin

@@ -11,6 +11,9 @@ module rra_tb;
   localparam logic [7:0] REG_POISONED = 8'h05;
   localparam logic [7:0] REG_RESET_POISONED = 8'h06;
   localparam int MAX_REFERENCE = 64;
+  localparam logic [1:0] RING_READ = 2'd1;
+  localparam logic [1:0] RING_WRITE = 2'd2;
+  localparam real RING_PERIOD = 4.0;
 
   // clocks and resets
   logic core_clk;
@@ -207,7 +210,9 @@ module rra_tb;
   int seed = 1;
   logic [15:0] tag_count = 16'h0001;
   realtime watchdog_ns = 200000.0;
-  int phy_changes_seen = 0;
+  realtime rate_sel_at = 0.0;
+  int drain_windows = 0;
+  realtime longest_window = 0.0;
 
   // requests, registers and waits
 
@@ -293,30 +298,97 @@ module rra_tb;
                    poisoned_total, reset_poisoned_total));
   endtask
 
-  task automatic switch_rate(input bit rate);
-    logic [31:0] status;
-    int polls;
-    u_ring.write(REG_RATE, 32'(rate));
-    polls = 0;
-    forever begin
-      repeat (12) @(posedge ring_clk);
-      read_register(REG_STATUS, status);
-      if (status[0] == rate && !status[3] && !status[5]) begin
+  // req_ready stays low from the move of rate_sel until rate_ack has followed it and STATUS shows both muxes on the
+  // new rate, so a request is taken only once both sides run on the new clock
+  task automatic check_drain_window(input realtime from, input bit rate, input string what);
+    realtime window_end;
+    window_end = from;
+    if (u_phy.ack_changed_at > window_end) begin
+      window_end = u_phy.ack_changed_at;
+    end
+    foreach (u_ring.watch_at[i]) begin
+      if (u_ring.watch_at[i] > from && u_ring.watch_at[i] > window_end && u_ring.watch_values[i][2:1] != {rate, rate})
+      begin
+        window_end = u_ring.watch_at[i];
+      end
+    end
+    foreach (u_link.ready_at[i]) begin
+      if (u_link.ready_at[i] >= from && u_link.ready_at[i] < window_end) begin
+        fail($sformatf("%s: req_ready high at %0.3f ns, after rate_sel moved at %0.3f ns and before %0.3f ns", what,
+                       u_link.ready_at[i], from, window_end));
         break;
       end
-      polls++;
-      if (polls > 200) begin
-        fail($sformatf("rate switch to %0d not finished, STATUS %h", rate, status));
+    end
+    foreach (u_link.taken_at[i]) begin
+      if (u_link.taken_at[i] >= from && u_link.taken_at[i] < window_end) begin
+        fail($sformatf("%s: header taken at %0.3f ns inside the drain window %0.3f to %0.3f ns", what,
+                       u_link.taken_at[i], from, window_end));
+        break;
+      end
+    end
+    drain_windows++;
+    if (window_end - from > longest_window) begin
+      longest_window = window_end - from;
+    end
+  endtask
+
+  function automatic void start_watch();
+    u_ring.watch(int'(REG_STATUS));
+    u_link.ready_at.delete();
+    u_link.taken_at.delete();
+    u_link.ready_logging = 1'b1;
+  endfunction
+
+  function automatic void stop_watch();
+    u_ring.watch_register = -1;
+    u_link.ready_logging = 1'b0;
+  endfunction
+
+  // end of a sequence as the watch sees it
+  task automatic wait_watch_settled(output logic [31:0] status, input string what);
+    int waited;
+    int seen;
+    waited = 0;
+    seen = u_ring.watch_values.size();
+    forever begin
+      @(posedge ring_clk);
+      if (u_ring.watch_values.size() != seen) begin
+        seen = u_ring.watch_values.size();
+        status = u_ring.watch_values[seen - 1];
+        if (!status[3] && !status[5] && status[2:1] == {2{status[0]}} && rate_ack === rate_sel) begin
+          return;
+        end
+      end
+      waited++;
+      if (waited > 6000) begin
+        fail($sformatf("%s: the sequence has not ended, STATUS %h", what, status));
         report_open();
         return;
       end
     end
-    if (status[2:1] != {rate, rate}) begin
-      fail($sformatf("STATUS %h after a switch to rate %0d: the muxes do not pass the rate in force", status, rate));
+  endtask
+
+  task automatic finish_switch(input bit rate, input realtime written_at, input string what);
+    logic [31:0] status;
+    wait_watch_settled(status, what);
+    stop_watch();
+    if (status[0] != rate) begin
+      fail($sformatf("%s: STATUS %h, rate %0d is not in force", what, status, rate));
     end
-    if (rate_sel != rate) begin
-      fail($sformatf("rate_sel %b after a switch to rate %0d", rate_sel, rate));
+    if (rate_sel != rate || rate_ack != rate) begin
+      fail($sformatf("%s: rate_sel %b rate_ack %b after a switch to rate %0d", what, rate_sel, rate_ack, rate));
     end
+    if (rate_sel_at > written_at) begin
+      check_drain_window(rate_sel_at, rate, what);
+    end
+  endtask
+
+  task automatic switch_rate(input bit rate);
+    realtime written_at;
+    written_at = $realtime;
+    start_watch();
+    u_ring.write(REG_RATE, 32'(rate));
+    finish_switch(rate, written_at, $sformatf("switch to rate %0d", rate));
     note($sformatf("rate %0d in force", rate));
   endtask
 
@@ -356,28 +428,50 @@ module rra_tb;
   endtask
 
   task automatic change_interleave(input logic [6:0] value);
-    logic [31:0] readback;
-    logic [31:0] status;
-    int polls;
     write_interleave(value);
-    polls = 0;
-    forever begin
-      repeat (12) @(posedge ring_clk);
-      read_register(REG_INTERLEAVE, readback);
-      read_register(REG_STATUS, status);
-      if (interleave_matches(readback, value) && !status[3] && !status[5]) begin
-        break;
-      end
-      polls++;
-      if (polls > 200) begin
-        fail($sformatf("interleave %h not in force, INTERLEAVE %h STATUS %h", value, readback, status));
-        report_open();
-        break;
-      end
-    end
+    wait_interleave(value, "change");
     interleave_now = value;
     interleave_coming.delete();
     note($sformatf("interleave %h in force", value));
+  endtask
+
+  // STATUS and INTERLEAVE are read in consecutive ring cycles until the change has ended, and every INTERLEAVE read
+  // taken after a STATUS read that shows no sequence running or waiting must show the new value
+  task automatic wait_interleave(input logic [6:0] value, input string what);
+    int status_tickets[$];
+    int value_tickets[$];
+    logic [31:0] status;
+    logic [31:0] readback;
+    realtime status_at;
+    realtime readback_at;
+    bit ended;
+    int rounds;
+    ended = 1'b0;
+    rounds = 0;
+    while (!ended || status_tickets.size() != 0) begin
+      if (!ended) begin
+        status_tickets.push_back(u_ring.post(RING_READ, REG_STATUS, random32()));
+        value_tickets.push_back(u_ring.post(RING_READ, REG_INTERLEAVE, random32()));
+        repeat (2) @(posedge ring_clk);
+      end
+      while (status_tickets.size() != 0 && (ended || u_ring.results.exists(value_tickets[0]))) begin
+        u_ring.collect(status_tickets.pop_front(), status, status_at);
+        u_ring.collect(value_tickets.pop_front(), readback, readback_at);
+        if (!status[3] && !status[5]) begin
+          ended = 1'b1;
+          if (!interleave_matches(readback, value)) begin
+            fail($sformatf("%s: INTERLEAVE reads %h at %0.3f ns, after STATUS %h showed the change to %h ended",
+                           what, readback, readback_at, status, value));
+          end
+        end
+      end
+      rounds++;
+      if (!ended && rounds > 2000) begin
+        fail($sformatf("%s: interleave %h not in force, INTERLEAVE %h STATUS %h", what, value, readback, status));
+        report_open();
+        ended = 1'b1;
+      end
+    end
   endtask
 
   // the core is drained from a change of rate_sel until rate_ack follows it
@@ -386,9 +480,9 @@ module rra_tb;
   end
 
   // rate_sel may move only while the core is drained
-  always @(posedge ring_clk) begin
-    if (u_phy.changes != phy_changes_seen) begin
-      phy_changes_seen = u_phy.changes;
+  always @(rate_sel) begin
+    rate_sel_at = $realtime;
+    if (u_phy.watching) begin
       if (!u_scheduler.idle() || sched_valid) begin
         fail("rate_sel changed while the scheduler holds reads or a hand-off is offered");
       end
@@ -399,6 +493,13 @@ module rra_tb;
           break;
         end
       end
+    end
+  end
+
+  // and the PHY changes its rate only with no read held or in flight
+  always @(rate_ack) begin
+    if (u_phy.watching && (!u_scheduler.idle() || sched_valid)) begin
+      fail("rate_ack changed while the scheduler holds reads or a hand-off is offered");
     end
   end
 
@@ -431,6 +532,21 @@ module rra_tb;
     expect_register(REG_STATUS, 32'h7, 32'h0, "STATUS after power-up");
     if (rate_sel != 1'b0) begin
       fail("rate_sel is not DDR5-6400 after power-up");
+    end
+  endtask
+
+  // flush end seen by the handshake monitor
+  task automatic wait_flush_end(input int ends_before, input string what);
+    int cycles;
+    cycles = 0;
+    while (u_scheduler.flush_ends == ends_before || u_scheduler.flush_state != u_scheduler.FLUSH_IDLE) begin
+      core_cycles(1);
+      cycles++;
+      if (cycles > 8000) begin
+        fail($sformatf("%s: no complete sched_flush handshake", what));
+        report_open();
+        return;
+      end
     end
   endtask
 
@@ -509,6 +625,7 @@ module rra_tb;
   endfunction
 
   task automatic run_latency();
+    real group_latency;
     real worst_margin;
     real worst_latency[2];
     real bound;
@@ -567,12 +684,71 @@ module rra_tb;
       end
       note($sformatf("rate %0d: worst latency %0.3f ns against %0.3f ns, DFI start phases %b, core phase eighths %b",
                      rate, worst_latency[rate], bound, phases_seen, core_phases_seen));
+
+      // four lines back to back on one subchannel
+      if (rate == 0) begin
+        group_latency = 0.0;
+        for (int i = 0; i < 16; i++) begin
+          latency_group(i % 4, (i + i / 4) % 8, bound, worst_margin, group_latency);
+        end
+        note($sformatf("rate %0d with four lines back to back: worst latency %0.3f ns", rate, group_latency));
+      end
     end
     $display("FIGURE read_latency_margin_ps %0d", $rtoi($floor(worst_margin * 1000.0)));
   endtask
 
+  task automatic latency_group(input int sub, input int phase, input real bound, inout real worst_margin,
+                               inout real worst_latency);
+    int first;
+    int waited;
+    real margin;
+    u_scheduler.latency_min = 0;
+    u_scheduler.latency_max = 0;
+    u_scheduler.back_to_back_percent = 100;
+    u_scheduler.start_phase = phase;
+    u_scheduler.hold_data[sub] = 1'b1;
+    first = requests.size();
+    send(4, sub, PLAN_NONE);
+    waited = 0;
+    while (!(u_link.idle() && u_scheduler.waiting[sub].size() == 0 && u_scheduler.issued[sub].size() == 4
+             && u_scheduler.due(sub)) && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail($sformatf("four reads of sub %0d not issued", sub));
+    end
+    #(real'(below(2000)) / 1000.0);
+    u_scheduler.hold_data[sub] = 1'b0;
+    wait_quiet(3000.0, "four lines back to back");
+    for (int id = first; id < first + 4 && id < requests.size(); id++) begin
+      if (requests[id].state != STATE_ANSWERED) begin
+        fail("line of a back-to-back group not answered");
+        continue;
+      end
+      if (id > first && requests[id].first_capture_at - requests[id - 1].first_capture_at > 2.6) begin
+        fail($sformatf("bursts of sub %0d not back to back: %0.3f ns apart", sub,
+                       requests[id].first_capture_at - requests[id - 1].first_capture_at));
+      end
+      margin = bound - requests[id].latency;
+      if (margin < worst_margin) begin
+        worst_margin = margin;
+      end
+      if (requests[id].latency > worst_latency) begin
+        worst_latency = requests[id].latency;
+      end
+      if (margin < 0.0) begin
+        fail($sformatf("line %0d of four back to back on sub %0d: latency %0.3f ns over the bound %0.3f ns",
+                       id - first, sub, requests[id].latency, bound));
+      end
+    end
+  endtask
+
   task automatic run_errors();
     int plans[4];
+    int first_answer;
+    longint unsigned corrected_base;
+    longint unsigned poisoned_base;
     defaults();
     u_link.gap_percent = 0;
     u_scheduler.ready_percent = 100;
@@ -593,18 +769,128 @@ module rra_tb;
     end
     check_counters("errors at idle");
 
-    // full load
+    // full load with counter reads
     plans = '{PLAN_ONE, PLAN_TWO_DETECTED, PLAN_TWO_MISCORRECTED, PLAN_SPREAD};
-    for (int i = 0; i < 600; i++) begin
-      if (chance(50)) begin
-        send_planned(-1, plans[below(4)], below(16), -1);
-      end else begin
-        send(1, -1, chance(50) ? PLAN_RANDOM : PLAN_TWO_EQUAL);
+    first_answer = answered_log.size();
+    corrected_base = corrected_total;
+    poisoned_base = poisoned_total;
+    counter_reading = 1'b1;
+    fork
+      begin
+        for (int i = 0; i < 600; i++) begin
+          if (chance(50)) begin
+            send_planned(-1, plans[below(4)], below(16), -1);
+          end else begin
+            send(1, -1, chance(50) ? PLAN_RANDOM : PLAN_TWO_EQUAL);
+          end
+        end
+        wait_quiet(20000.0, "errors at load");
+        repeat (80) @(posedge ring_clk);
+        counter_reading = 1'b0;
+      end
+      read_counters();
+    join
+    check_counters("errors at load");
+    check_counter_reads(first_answer, corrected_base, poisoned_base);
+  endtask
+
+  // counter reads
+  bit counter_reading = 1'b0;
+  realtime counter_read_at[$];
+  bit counter_read_poisoned[$];
+  logic [31:0] counter_read_value[$];
+
+  task automatic read_counters();
+    int tickets[$];
+    bit kinds[$];
+    logic [31:0] value;
+    realtime sampled_at;
+    counter_read_at.delete();
+    counter_read_poisoned.delete();
+    counter_read_value.delete();
+    while (counter_reading || tickets.size() != 0) begin
+      if (counter_reading) begin
+        tickets.push_back(u_ring.post(RING_READ, REG_CORRECTED, random32()));
+        kinds.push_back(1'b0);
+        tickets.push_back(u_ring.post(RING_READ, REG_POISONED, random32()));
+        kinds.push_back(1'b1);
+      end
+      repeat (2) @(posedge ring_clk);
+      while (tickets.size() != 0 && (u_ring.results.exists(tickets[0]) || !counter_reading)) begin
+        u_ring.collect(tickets.pop_front(), value, sampled_at);
+        counter_read_at.push_back(sampled_at);
+        counter_read_poisoned.push_back(kinds.pop_front());
+        counter_read_value.push_back(value);
       end
     end
-    wait_quiet(20000.0, "errors at load");
-    check_counters("errors at load");
   endtask
+
+  // every value read is one that the counter had: a sum over the lines in the order they left, no older than 64 ring
+  // cycles, and without lines whose data had not yet arrived
+  function automatic void check_counter_reads(int first_answer, longint unsigned corrected_base,
+                                              longint unsigned poisoned_base);
+    longint unsigned corrected_sums[$];
+    longint unsigned poisoned_sums[$];
+    realtime left_at[$];
+    longint unsigned previous[2];
+    longint unsigned value;
+    longint unsigned lowest;
+    longint unsigned highest;
+    bit found;
+    int bad;
+    corrected_sums.push_back(corrected_base);
+    poisoned_sums.push_back(poisoned_base);
+    left_at.push_back(0.0);
+    for (int i = first_answer; i < answered_log.size(); i++) begin
+      int id;
+      id = answered_log[i];
+      corrected_sums.push_back(corrected_sums[$] + (requests[id].answered_by_reset ? 0 :
+                                                    longint'(requests[id].expected_corrected)));
+      poisoned_sums.push_back(poisoned_sums[$] + ((!requests[id].answered_by_reset && requests[id].expected_poison)
+                                                  ? 1 : 0));
+      left_at.push_back(requests[id].answered_at);
+    end
+    previous = '{corrected_base, poisoned_base};
+    bad = 0;
+    foreach (counter_read_value[r]) begin
+      bit kind;
+      kind = counter_read_poisoned[r];
+      value = longint'(counter_read_value[r]);
+      found = 1'b0;
+      lowest = kind ? poisoned_base : corrected_base;
+      highest = kind ? poisoned_base : corrected_base;
+      for (int k = 0; k < corrected_sums.size(); k++) begin
+        if ((kind ? poisoned_sums[k] : corrected_sums[k]) == value) begin
+          found = 1'b1;
+        end
+        if (left_at[k] <= counter_read_at[r] - 64.0 * RING_PERIOD) begin
+          lowest = kind ? poisoned_sums[k] : corrected_sums[k];
+        end
+      end
+      for (int i = first_answer; i < answered_log.size(); i++) begin
+        int id;
+        id = answered_log[i];
+        if (!requests[id].answered_by_reset && requests[id].last_capture_at < counter_read_at[r]) begin
+          highest += kind ? (requests[id].expected_poison ? 1 : 0) : longint'(requests[id].expected_corrected);
+        end
+      end
+      if (!found || value < previous[kind] || value < lowest || value > highest) begin
+        bad++;
+        if (bad <= 3) begin
+          fail($sformatf("%s read %0d at %0.3f ns: %s (previous read %0d, at least %0d, at most %0d)",
+                         kind ? "POISONED" : "CORRECTED", value, counter_read_at[r],
+                         !found ? "never a value of the counter" : "out of order or out of date", previous[kind],
+                         lowest, highest));
+        end
+      end
+      previous[kind] = value;
+    end
+    note($sformatf("%0d counter reads during the load, %0d lines, %0d corrected beats", counter_read_value.size(),
+                   answered_log.size() - first_answer, corrected_sums[$] - corrected_base));
+    if (counter_read_value.size() < 40 || corrected_sums[$] - corrected_base < 40) begin
+      fail("too few counter reads or corrections during the load");
+    end
+  endfunction
 
   task automatic run_reference();
     logic [15:0] count_words[0:0];
@@ -883,11 +1169,259 @@ module rra_tb;
     send(200, -1, PLAN_RANDOM);
     wait_quiet(20000.0, "after the core reset");
     check_counters("after the core reset");
+
+    core_reset_release_sweep();
+    core_reset_handshake();
+    core_reset_mid_burst();
+    core_reset_mid_grants();
+    core_reset_with_switch();
+    core_reset_in_sequences();
+    send(200, -1, PLAN_RANDOM);
+    wait_quiet(20000.0, "after the core reset cases");
+    check_counters("after the core reset cases");
+  endtask
+
+  // credits at swept release phases
+  task automatic core_reset_release_sweep();
+    int ends;
+    int credits;
+    int answered;
+    real phase;
+    defaults();
+    for (int step = 0; step < 9; step++) begin
+      phase = (step < 8) ? core_period * real'(step) / 8.0 + 0.002 : core_period - 0.002;
+      credits = between(1, 7);
+      wait_quiet(10000.0, "before a release");
+      u_link.credit_mode = u_link.CREDIT_NONE;
+      u_link.release_credits = credits;
+      ends = u_scheduler.flush_ends;
+      u_resets.core_pulse_at(36.0 + real'(below(8000)) / 1000.0, phase);
+      wait_flush_end(ends, "core reset released at a swept phase");
+      answered = answered_total;
+      send(credits, -1, PLAN_NONE);
+      wait_quiet(6000.0, "one line for each credit of the release");
+      core_cycles(60);
+      if (answered_total - answered != credits || u_link.credits_open() != 0) begin
+        fail($sformatf("release %0.3f ns after an edge: %0d lines on %0d credits, %0d credits unused", phase,
+                       answered_total - answered, credits, u_link.credits_open()));
+      end
+    end
+    if (u_link.release_credit_grants < 9) begin
+      fail("credits were not given at every release");
+    end
+    u_link.credit_mode = u_link.CREDIT_LEVEL;
+  endtask
+
+  // second core reset around the flush handshake
+  task automatic core_reset_handshake();
+    int offsets[$];
+    int ends;
+    int offset;
+    int waited;
+    int stale;
+    defaults();
+
+    // core cycles from the rise of sched_flush_done, which is held high for 30 cycles after sched_flush falls
+    offsets = '{-9, -6, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 8, 12, 16, 20, 24, 28, 32, 36, 40};
+    u_scheduler.issue_percent = 100;
+    u_scheduler.latency_min = 8;
+    u_scheduler.latency_max = 30;
+    u_scheduler.done_delay_fixed = 12;
+    u_scheduler.done_hold_cycles = 30;
+    stale = u_scheduler.stale_lowerings;
+    foreach (offsets[k]) begin
+      offset = offsets[k];
+      send(120, -1, PLAN_NONE);
+      core_cycles(120 + below(60));
+      u_resets.core_pulse(36.0);
+      waited = 0;
+      if (offset < 0) begin
+        while (!(u_scheduler.flush_state == u_scheduler.FLUSH_DRAINING && !u_scheduler.reads_open()
+                 && u_scheduler.done_wait <= -offset) && waited < 4000) begin
+          core_cycles(1);
+          waited++;
+        end
+      end else begin
+        while (!sched_flush_done && waited < 4000) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(offset);
+      end
+      if (waited >= 4000) begin
+        fail("no sched_flush_done after the first core reset");
+      end
+      ends = u_scheduler.flush_ends;
+      u_resets.core_pulse(36.0);
+      wait_flush_end(ends, "core reset during the flush handshake");
+      wait_quiet(20000.0, "after a core reset during the flush handshake");
+    end
+    note($sformatf("%0d times sched_flush fell on an answer held across a core reset, and the flush went on",
+                   u_scheduler.stale_lowerings - stale));
+    if (u_scheduler.stale_lowerings == stale) begin
+      fail("no core reset came while sched_flush_done was held high");
+    end
+    u_scheduler.done_delay_fixed = -1;
+    u_scheduler.done_hold_cycles = 0;
+  endtask
+
+  // core reset in a burst
+  task automatic core_reset_mid_burst();
+    int ends;
+    int waited;
+    int sub;
+    defaults();
+    u_scheduler.issue_percent = 100;
+    u_scheduler.latency_min = 6;
+    u_scheduler.latency_max = 24;
+    u_scheduler.back_to_back_percent = 100;
+    for (int i = 0; i < 8; i++) begin
+      send(100, -1, PLAN_NONE);
+      waited = 0;
+      sub = -1;
+      while (sub < 0 && waited < 4000) begin
+        core_cycles(1);
+        waited++;
+        for (int s = 0; s < 4; s++) begin
+          if (u_scheduler.active[s] && u_scheduler.beat_index[s] >= 4 && u_scheduler.beat_index[s] <= 12
+              && u_scheduler.issued[s].size() >= 2 && waited > 40) begin
+            sub = s;
+          end
+        end
+      end
+      if (sub < 0) begin
+        fail("no burst with tags queued behind it");
+      end
+      ends = u_scheduler.flush_ends;
+      u_resets.core_pulse(36.0 + real'(below(8000)) / 1000.0);
+      wait_flush_end(ends, "core reset in a burst");
+      wait_quiet(20000.0, "after a core reset in a burst");
+    end
+  endtask
+
+  // core reset while granting
+  task automatic core_reset_mid_grants();
+    int ends;
+    int flits;
+    defaults();
+    u_link.gap_percent = 0;
+    u_scheduler.ready_percent = 100;
+    u_scheduler.issue_percent = 100;
+    u_scheduler.back_to_back_percent = 90;
+    u_scheduler.gap_max = 2;
+    for (int i = 0; i < 6; i++) begin
+      send(400, -1, PLAN_RANDOM);
+      core_cycles(120 + below(80));
+      flits = u_link.data_flits;
+      core_cycles(20);
+      if (u_link.data_flits - flits < 10) begin
+        fail("the link is not busy before the core reset");
+      end
+      ends = u_scheduler.flush_ends;
+      u_resets.core_pulse(36.0 + real'(below(8000)) / 1000.0);
+      wait_flush_end(ends, "core reset while lines are granted");
+      wait_quiet(20000.0, "after a core reset while lines are granted");
+    end
+  endtask
+
+  // core reset after a rate write
+  task automatic core_reset_with_switch();
+    bit rate;
+    realtime written_at;
+    defaults();
+    u_scheduler.issue_percent = 60;
+    u_scheduler.latency_min = 10;
+    u_scheduler.latency_max = 40;
+    for (int i = 0; i < 6; i++) begin
+      rate = !rate_sel;
+      send(150, -1, PLAN_RANDOM);
+      core_cycles(150 + below(150));
+      written_at = $realtime;
+      start_watch();
+      fork
+        u_ring.write(REG_RATE, 32'(rate));
+        begin
+          repeat (below(24)) @(posedge ring_clk);
+          u_resets.core_pulse(36.0);
+        end
+      join
+      finish_switch(rate, written_at, "switch with a core reset");
+      wait_quiet(20000.0, "after a switch with a core reset");
+    end
+  endtask
+
+  // core reset in a switch or a change
+  task automatic core_reset_in_sequences();
+    bit rate;
+    logic [6:0] value;
+    logic [31:0] readback;
+    realtime written_at;
+    int waited;
+    defaults();
+    u_phy.long_percent = 100;
+    u_phy.long_min = 40;
+    u_phy.long_max = 80;
+    for (int i = 0; i < 6; i++) begin
+      rate = !rate_sel;
+      u_link.stall = (i % 2 == 0);
+      send(80, -1, PLAN_NONE);
+      core_cycles(200);
+      written_at = $realtime;
+      start_watch();
+      u_ring.write(REG_RATE, 32'(rate));
+      if (i % 2 == 0) begin
+        repeat (4 + below(12)) @(posedge ring_clk);
+      end else begin
+        waited = 0;
+        while (rate_sel != rate && waited < 2000) begin
+          @(posedge ring_clk);
+          waited++;
+        end
+        repeat (below(24)) @(posedge ring_clk);
+      end
+      send(60, -1, PLAN_NONE);
+      u_resets.core_pulse(36.0 + real'(below(8000)) / 1000.0);
+      u_link.stall = 1'b0;
+      finish_switch(rate, written_at, "switch with a core reset in it");
+      wait_quiet(20000.0, "after a core reset in a switch");
+    end
+    u_phy.long_percent = 0;
+
+    for (int i = 0; i < 4; i++) begin
+      value = (i % 2 == 0) ? 7'h49 : 7'h2d;
+      u_link.stall = 1'b1;
+      send(60, -1, PLAN_NONE);
+      core_cycles(200);
+      write_interleave(value);
+      repeat (2 + below(16)) @(posedge ring_clk);
+      if (i >= 2) begin
+        u_link.stall = 1'b0;
+        #(real'(below(40000)) / 1000.0);
+      end
+      send(60, -1, PLAN_NONE);
+      u_resets.core_pulse(36.0 + real'(below(8000)) / 1000.0);
+
+      // the change may still come into force after the reset
+      interleave_coming.push_back(value);
+      u_link.stall = 1'b0;
+      wait_sequence_end();
+      repeat (72) @(posedge ring_clk);
+      read_register(REG_INTERLEAVE, readback);
+      if (!interleave_matches(readback, value) && !interleave_matches(readback, DEFAULT_INTERLEAVE)) begin
+        fail($sformatf("INTERLEAVE %h after a core reset in a change to %h", readback, value));
+      end
+      interleave_now = interleave_matches(readback, value) ? value : DEFAULT_INTERLEAVE;
+      interleave_coming.delete();
+      note($sformatf("core reset in a change to %h: %h in force", value, interleave_now));
+      send(120, -1, PLAN_NONE);
+      wait_quiet(20000.0, "after a core reset in a change");
+    end
   endtask
 
   task automatic run_mem_reset();
     int flushes;
     int waited;
+    int offered;
     int by_reset;
     int issues_before;
     int beats_before;
@@ -925,6 +1459,17 @@ module rra_tb;
       issues_before = u_scheduler.first_cycle_issues;
       beats_before = u_scheduler.first_cycle_beats;
 
+      // offer pending at the reset
+      offered = -1;
+      foreach (waiting_handoff[i]) begin
+        if (requests[waiting_handoff[i]].addr == sched_addr) begin
+          offered = waiting_handoff[i];
+        end
+      end
+      u_scheduler.watched_offer = offered;
+      u_scheduler.watched_offer_taken_at = 0.0;
+      u_scheduler.flush_accept_max = (pass == 0) ? 0 : 24;
+
       // the first pass holds the reset until the flush could end inside it, the second ends it with bursts still due
       u_resets.mem_pulse(pass == 0 ? 400.0 : 36.0);
       u_scheduler.hold_ready = 1'b0;
@@ -933,8 +1478,37 @@ module rra_tb;
       note($sformatf("memory reset %0d: %0d tags and %0d bursts in its first cycle, sched_flush fell %0.1f ns after it",
                      pass, u_scheduler.first_cycle_issues - issues_before, u_scheduler.first_cycle_beats - beats_before,
                      u_scheduler.flush_fell_at - u_resets.mem_rose_at));
+
+      // later reads reuse the freed slots
+      send(200, -1, PLAN_RANDOM);
       wait_quiet(30000.0, "after the memory reset");
+      u_scheduler.flush_accept_max = 0;
+      if (offered < 0) begin
+        fail("memory reset: the offered hand-off matches no request");
+      end else begin
+        if (u_scheduler.watched_offer_taken_at < u_resets.mem_fell_at) begin
+          fail($sformatf("the hand-off of tag %h offered at the memory reset was not taken during the flush",
+                         requests[offered].tag));
+        end
+        if (requests[offered].state != STATE_ANSWERED || !requests[offered].answered_by_reset) begin
+          fail($sformatf("the hand-off of tag %h offered at the memory reset was not answered as poisoned (state %0d)",
+                         requests[offered].tag, requests[offered].state));
+        end
+        note($sformatf("offer of tag %h at the memory reset: taken %0.1f ns after it, answered poisoned",
+                       requests[offered].tag, u_scheduler.watched_offer_taken_at - u_resets.mem_fell_at));
+      end
+      u_scheduler.watched_offer = -1;
     end
+
+    // completions queued behind a stalled link
+    mem_reset_stalled();
+
+    // MemRd at the first allowed allocation
+    mem_reset_first_allocation();
+
+    // two memory resets
+    mem_reset_twice();
+
     expect_register(REG_STATUS, 32'h7, 32'h7, "STATUS after a memory reset alone at DDR5-4800");
     if (rate_sel != 1'b1) begin
       fail("rate_sel moved in a memory reset alone");
@@ -990,6 +1564,134 @@ module rra_tb;
     end
     note($sformatf("%0d requests completed as poisoned by the memory resets", by_reset));
     check_counters("after the memory resets");
+  endtask
+
+  task automatic mem_reset_stalled();
+    int flushes;
+    int returned;
+    int answered;
+    int by_reset;
+    int waited;
+    int first;
+    u_link.stall = 1'b1;
+    u_scheduler.issue_percent = 100;
+    u_scheduler.latency_min = 1;
+    u_scheduler.latency_max = 8;
+    first = requests.size();
+    send(100, -1, PLAN_NONE);
+    waited = 0;
+    returned = 0;
+    while (waited < 3000 && returned < 48) begin
+      core_cycles(4);
+      waited += 4;
+      returned = 0;
+      for (int i = first; i < requests.size(); i++) begin
+        returned += (requests[i].state == STATE_RETURNED) ? 1 : 0;
+      end
+    end
+    if (returned < 48) begin
+      fail($sformatf("only %0d lines complete behind the stalled link", returned));
+    end
+    flushes = u_scheduler.flush_count;
+    answered = answered_total;
+    u_resets.mem_pulse(40.0);
+    core_cycles(400 + below(400));
+    if (answered_total != answered) begin
+      fail("lines left while the link was stalled");
+    end
+    u_link.stall = 1'b0;
+    wait_flush(flushes, "memory reset behind a stalled link");
+    wait_quiet(30000.0, "after the memory reset behind a stalled link");
+    by_reset = 0;
+    for (int i = first; i < requests.size(); i++) begin
+      by_reset += requests[i].answered_by_reset ? 1 : 0;
+    end
+    note($sformatf("memory reset with %0d lines complete behind the stalled link: %0d answered poisoned", returned,
+                   by_reset));
+    if (by_reset == 0) begin
+      fail("no completed line was answered poisoned after the memory reset behind the stalled link");
+    end
+  endtask
+
+  task automatic mem_reset_first_allocation();
+    int flushes;
+    int offers;
+    int reached;
+    u_link.gap_percent = 0;
+    u_scheduler.ready_percent = 100;
+    u_scheduler.issue_percent = 100;
+    u_scheduler.latency_min = 0;
+    u_scheduler.latency_max = 0;
+    u_scheduler.back_to_back_percent = 100;
+    u_scheduler.start_phase = 0;
+    reached = 0;
+    for (int i = 0; i < 8; i++) begin
+      send(160, -1, PLAN_NONE);
+      core_cycles(40 + below(80));
+      flushes = u_scheduler.flush_count;
+      offers = u_scheduler.first_allowed_offers;
+      u_scheduler.done_delay_max = below(12);
+      u_resets.mem_pulse(34.0 + real'(below(8000)) / 1000.0);
+      wait_flush(flushes, "memory reset before the first allocation");
+      core_cycles(12);
+      reached += (u_scheduler.first_allowed_offers != offers) ? 1 : 0;
+      wait_quiet(30000.0, "after the first allocation");
+    end
+    u_scheduler.done_delay_max = 8;
+    note($sformatf("%0d of 8 memory resets had a hand-off in the first cycle that allows one", reached));
+    if (reached < 4) begin
+      fail("too few hand-offs in the first cycle after the flush");
+    end
+    defaults();
+    u_scheduler.issue_percent = 25;
+    u_scheduler.latency_min = 10;
+    u_scheduler.latency_max = 40;
+  endtask
+
+  task automatic mem_reset_twice();
+    int flushes;
+    int ends;
+    int during;
+    int waited;
+    int offset;
+    u_scheduler.issue_percent = 90;
+    u_scheduler.latency_min = 2;
+    u_scheduler.latency_max = 20;
+    u_scheduler.done_delay_fixed = 300;
+    during = 0;
+    for (int k = 0; k < 12; k++) begin
+      offset = k - 6;
+      send(150, -1, PLAN_NONE);
+      core_cycles(100 + below(100));
+      flushes = u_scheduler.flush_count;
+      u_resets.mem_pulse(36.0);
+
+      // offsets count from the rise of sched_flush_done, which sched_flush follows within two cycles
+      waited = 0;
+      if (offset < 0) begin
+        while (!(u_scheduler.flush_state == u_scheduler.FLUSH_DRAINING && !u_scheduler.reads_open()
+                 && u_scheduler.done_wait <= -offset) && waited < 4000) begin
+          core_cycles(1);
+          waited++;
+        end
+      end else begin
+        while (!sched_flush_done && waited < 4000) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(offset);
+      end
+      if (waited >= 4000) begin
+        fail("no sched_flush_done after the first memory reset");
+      end
+      ends = u_scheduler.flush_ends;
+      during += sched_flush ? 1 : 0;
+      u_resets.mem_pulse(36.0);
+      wait_flush_end(ends, "second memory reset");
+      wait_quiet(30000.0, "after two memory resets");
+    end
+    u_scheduler.done_delay_fixed = -1;
+    note($sformatf("%0d of 12 second memory resets came while sched_flush was still high", during));
   endtask
 
   task automatic run_ring_reset();
@@ -1063,6 +1765,169 @@ module rra_tb;
     u_resets.ring_pulse(40.0);
     expect_register(REG_CORRECTED, '1, saturated(corrected_total), "CORRECTED right after a ring reset");
     expect_register(REG_POISONED, '1, saturated(poisoned_total), "POISONED right after a ring reset");
+
+    ring_reset_release_sweep();
+    ring_reset_in_switch();
+    ring_reset_in_drain();
+  endtask
+
+  // packets at swept release phases
+  task automatic ring_reset_release_sweep();
+    int ticket;
+    logic [31:0] value;
+    logic [7:0] register;
+    realtime sampled_at;
+    real phase;
+    bit rate;
+    defaults();
+    rate = rate_sel;
+    send(300, -1, PLAN_NONE);
+    for (int step = 0; step < 9; step++) begin
+      phase = (step < 8) ? RING_PERIOD * real'(step) / 8.0 + 0.002 : RING_PERIOD - 0.002;
+      case (step % 3)
+        0: register = REG_INTERLEAVE;
+        1: register = REG_RATE;
+        default: register = REG_STATUS;
+      endcase
+      ticket = u_ring.post_at_release(RING_READ, register, random32());
+      u_resets.ring_pulse_at(36.0 + real'(below(8000)) / 1000.0, phase);
+      u_ring.collect(ticket, value, sampled_at);
+      if ((register == REG_INTERLEAVE && !interleave_matches(value, interleave_now))
+          || (register == REG_RATE && value[0] != rate) || (register == REG_STATUS && value[2:0] != {3{rate}})) begin
+        fail($sformatf("register %h reads %h in the first cycle after a ring reset released %0.3f ns after an edge",
+                       register, value, phase));
+      end
+      repeat (4 + below(8)) @(posedge ring_clk);
+    end
+    if (u_ring.release_packets < 9) begin
+      fail("packets were not driven at every release");
+    end
+    wait_sequence_end();
+    wait_quiet(20000.0, "after the swept ring resets");
+  endtask
+
+  // ring reset at each step of a switch
+  task automatic ring_reset_in_switch();
+    bit rate;
+    bit old_rate;
+    bit settled;
+    int step;
+    int waited;
+    realtime written_at;
+    realtime moved_at;
+    logic [31:0] status;
+    string what;
+    int returned;
+    int round_trips;
+    int acks;
+    defaults();
+    u_phy.long_percent = 100;
+    u_phy.long_min = 80;
+    u_phy.long_max = 160;
+    returned = 0;
+    round_trips = 0;
+    for (int i = 0; i < 12; i++) begin
+      step = i % 4;
+      old_rate = rate_sel;
+      rate = !old_rate;
+      what = $sformatf("ring reset at step %0d of a switch to rate %0d", step, rate);
+      send(200, -1, PLAN_NONE);
+      core_cycles(150 + below(100));
+      u_link.stall = (step == 0);
+      written_at = $realtime;
+      moved_at = -1.0;
+      start_watch();
+      u_ring.write(REG_RATE, 32'(rate));
+      waited = 0;
+      if (step == 0) begin
+        repeat (6 + below(20)) @(posedge ring_clk);
+      end else begin
+        while (rate_sel != rate && waited < 4000) begin
+          @(posedge ring_clk);
+          waited++;
+        end
+        moved_at = rate_sel_at;
+      end
+      if (step == 1) begin
+        repeat (below(40)) @(posedge ring_clk);
+      end else if (step == 2 && i % 8 == 2) begin
+        // the reset takes two ring edges to act, so one asserted just before rate_ack moves may meet it
+        repeat (2) @(posedge ring_clk);
+        #(u_phy.ack_due_at - real'(below(12000)) / 1000.0 - $realtime);
+      end else if (step == 2) begin
+        while (rate_ack != rate && waited < 4000) begin
+          @(posedge ring_clk);
+          waited++;
+        end
+        #(real'(below(24000)) / 1000.0);
+      end else if (step == 3) begin
+        settled = 1'b0;
+        while (!settled && waited < 4000) begin
+          @(posedge ring_clk);
+          waited++;
+          settled = u_ring.watch_values.size() != 0 && u_ring.watch_values[$][2:1] == {rate, rate};
+        end
+        repeat (below(4)) @(posedge ring_clk);
+      end
+      if (waited >= 4000) begin
+        fail($sformatf("%s: the step was not reached", what));
+      end
+      acks = u_phy.ack_changes;
+      u_resets.ring_pulse(36.0 + real'(below(8000)) / 1000.0);
+      u_link.stall = 1'b0;
+      wait_watch_settled(status, what);
+      round_trips += (u_phy.ack_changes - acks >= 2) ? 1 : 0;
+      stop_watch();
+
+      // a ring node in reset cannot see the muxes report, so a drain that stood at the reset stands through it
+      if (step <= 1) begin
+        foreach (u_link.ready_at[r]) begin
+          if (u_link.ready_at[r] >= u_resets.ring_fell_at && u_link.ready_at[r] < u_resets.ring_rose_at) begin
+            fail($sformatf("%s: req_ready high at %0.3f ns, while the ring was in reset from %0.3f ns to %0.3f ns",
+                           what, u_link.ready_at[r], u_resets.ring_fell_at, u_resets.ring_rose_at));
+            break;
+          end
+        end
+      end
+      if (step <= 1 && status[0] != old_rate) begin
+        fail($sformatf("%s: STATUS %h, the rate changed although rate_ack had not followed rate_sel", what, status));
+      end
+      if (step == 3 && status[0] != rate) begin
+        fail($sformatf("%s: STATUS %h, the rate in force was lost", what, status));
+      end
+      returned += (step == 2 && status[0] == old_rate) ? 1 : 0;
+      if (rate_sel != status[0]) begin
+        fail($sformatf("%s: rate_sel %b with rate %0d in force", what, rate_sel, status[0]));
+      end
+      expect_register(REG_RATE, 32'h1, {31'b0, status[0]}, {what, ": RATE"});
+      if (moved_at >= 0.0) begin
+        check_drain_window(moved_at, status[0], what);
+      end
+      wait_quiet(30000.0, what);
+    end
+    u_phy.long_percent = 0;
+    note($sformatf("%0d of 3 ring resets around the move of rate_ack kept the old rate, %0d with rate_ack sent back",
+                   returned, round_trips));
+  endtask
+
+  // ring reset in a drain, then a new switch
+  task automatic ring_reset_in_drain();
+    bit rate;
+    defaults();
+    for (int i = 0; i < 8; i++) begin
+      rate = !rate_sel;
+      u_link.stall = 1'b1;
+      send(60, -1, PLAN_NONE);
+      core_cycles(300);
+      u_ring.write(REG_RATE, 32'(rate));
+      repeat (10) @(posedge ring_clk);
+      send(150, -1, PLAN_NONE);
+      u_link.stall = 1'b0;
+      #(12.0 * real'(i) + real'(below(12000)) / 1000.0);
+      u_resets.ring_pulse(36.0 + real'(below(8000)) / 1000.0);
+      switch_rate(rate);
+      wait_quiet(30000.0, "after a ring reset in a drain");
+    end
   endtask
 
   task automatic run_config();
@@ -1070,6 +1935,8 @@ module rra_tb;
     logic [31:0] value;
     int changes;
     int polls;
+    bit rate;
+    realtime written_at;
     defaults();
     settings = '{7'h49, 7'h60, 7'h0e, 7'h25, 7'h1e, 7'h07, 7'h02};
     send(200, -1, PLAN_NONE);
@@ -1111,20 +1978,63 @@ module rra_tb;
     expect_register(REG_STATUS, 32'h7, 32'h7, "STATUS after the queued sequences");
     send(200, -1, PLAN_RANDOM);
     wait_quiet(30000.0, "after the queued sequences");
+
+    // change written during a switch
+    for (int i = 0; i < 2; i++) begin
+      rate = !rate_sel;
+      u_link.stall = 1'b1;
+      send(40, -1, PLAN_RANDOM);
+      core_cycles(300);
+      written_at = $realtime;
+      start_watch();
+      u_ring.write(REG_RATE, 32'(rate));
+      repeat (10) @(posedge ring_clk);
+      read_register(REG_STATUS, value);
+      if (!value[3] || value[0] == rate) begin
+        fail($sformatf("STATUS %h while the stalled link holds a switch", value));
+      end
+      write_interleave(i == 0 ? 7'h25 : 7'h0e);
+      send(60, -1, PLAN_NONE);
+      core_cycles(below(200));
+      u_link.stall = 1'b0;
+      finish_switch(rate, written_at, "switch with a change written during it");
+      wait_interleave(i == 0 ? 7'h25 : 7'h0e, "change written during a switch");
+      interleave_now = (i == 0) ? 7'h25 : 7'h0e;
+      interleave_coming.delete();
+      send(200, -1, PLAN_NONE);
+      wait_quiet(30000.0, "after the change written during a switch");
+    end
   endtask
 
   task automatic run_rate();
     bit rate;
     int changes;
+    int switches;
+    bit redraw;
     logic [31:0] value;
     defaults();
+
+    // late rate_ack
+    u_phy.long_percent = 25;
+    u_phy.long_min = 100;
+    u_phy.long_max = 400;
+    switches = 7;
+    void'($value$plusargs("switches=%d", switches));
+    redraw = $test$plusargs("redraw");
     rate = 1'b0;
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < switches; i++) begin
       send(120, -1, PLAN_RANDOM);
       core_cycles(300 + below(600));
       rate = !rate;
       switch_rate(rate);
+
+      // new phase for the idle source
+      if (redraw) begin
+        u_clocks.stretch(rate ? 1 : 2, real'(below(rate ? 1250 : 1667)) / 1000.0);
+      end
     end
+    note($sformatf("%0d drain windows checked, the longest %0.1f ns", drain_windows, longest_window));
+    u_phy.long_percent = 0;
 
     // a second write during a switch is kept and acted on after it
     send(120, -1, PLAN_NONE);
@@ -1227,6 +2137,10 @@ module rra_tb;
 
   // watchdog
   initial begin
+    int switches;
+    if ($value$plusargs("switches=%d", switches)) begin
+      watchdog_ns += real'(switches) * 8000.0;
+    end
     #(watchdog_ns);
     report_open();
     $fatal(1, "BENCH FAIL watchdog at %0t", $realtime);

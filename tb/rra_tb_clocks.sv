@@ -10,6 +10,7 @@ module rra_tb_clocks (
 
   real periods[5] = '{0.888889, 1.25, 1.666667, 4.0, 10.0};
   logic clocks[5] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+  real shifts[5] = '{0.0, 0.0, 0.0, 0.0, 0.0};
   longint unsigned phase_seed = 1;
   bit configured = 1'b0;
 
@@ -31,6 +32,11 @@ module rra_tb_clocks (
     configured = 1'b1;
   end
 
+  // a later phase for one clock, which only lengthens the phase after the current one
+  function automatic void stretch(int index, real extra_ns);
+    shifts[index] += real'($rtoi(extra_ns * 1000.0)) / 1000.0;
+  endfunction
+
   // edges sit at whole half periods from a seeded start, so that the 1 ps grid never shortens the period
   for (genvar i = 0; i < 5; i++) begin : g_clock
     initial begin
@@ -44,7 +50,7 @@ module rra_tb_clocks (
       edges = 0;
       forever begin
         edges++;
-        #(start + real'(edges) * periods[i] / 2.0 - $realtime);
+        #(start + shifts[i] + real'(edges) * periods[i] / 2.0 - $realtime);
         clocks[i] = ~clocks[i];
       end
     end

@@ -44,6 +44,9 @@ module rra_tb_link (
   int credit_max = 7;
   int credit_interval = 20;
   int first_cycle_credits = 0;
+  int release_credits = 0;
+  int release_credit_grants = 0;
+  realtime released_at = 0.0;
   int scripted_credits = 0;
   longint credits_returned = 0;
   longint lines_announced = 0;
@@ -63,6 +66,11 @@ module rra_tb_link (
   // throughput log, one entry per header flit
   longint header_cycle[$];
   int header_lines[$];
+
+  // req_ready and header log
+  bit ready_logging = 1'b0;
+  realtime ready_at[$];
+  realtime taken_at[$];
 
   longint cycle = 0;
   realtime edge_time = 0.0;
@@ -196,6 +204,18 @@ module rra_tb_link (
     endcase
   endfunction
 
+  // credits at the reset release
+  always @(posedge core_rst_n) begin
+    if (release_credits > 0) begin
+      crd_rtn_valid = 1'b1;
+      crd_rtn_num = 3'(release_credits);
+      credits_returned += longint'(release_credits);
+      release_credit_grants++;
+      released_at = $realtime;
+      release_credits = 0;
+    end
+  end
+
   initial forever begin
     bit first;
     bit ready;
@@ -274,7 +294,13 @@ module rra_tb_link (
     end
     req_valid = offering;
     req_hdr = offering ? offer.header : {random32(), random32(), random32()};
+    if (ready_logging && req_ready) begin
+      ready_at.push_back(edge_time + core_period);
+    end
     if (offering && req_ready) begin
+      if (ready_logging) begin
+        taken_at.push_back(edge_time + core_period);
+      end
       if (sched_flush) begin
         fail($sformatf("header %h taken while sched_flush is high", offer.header));
       end
@@ -282,7 +308,10 @@ module rra_tb_link (
       offering = 1'b0;
     end
 
-    // credits
+    // credits driven at a release after this edge still wait for the next one
+    if (released_at > edge_time) begin
+      continue;
+    end
     credits = credit_count(first);
     if (credits > 0) begin
       crd_rtn_valid = 1'b1;

@@ -14,6 +14,9 @@ module rra_tb_resets (
 
   real core_period = 0.888889;
   realtime mem_rose_at = 0.0;
+  realtime mem_fell_at = 0.0;
+  realtime ring_fell_at = 0.0;
+  realtime ring_rose_at = 0.0;
 
   initial begin
     core_rst_n = 1'b0;
@@ -48,9 +51,30 @@ module rra_tb_resets (
     core_rst_n = 1'b1;
   endtask
 
+  // release at a given phase
+  task automatic core_pulse_at(input real hold_ns, input real phase_ns);
+    #(real'(below(1000)) / 1000.0);
+    core_rst_n = 1'b0;
+    board_core_reset();
+    #(hold_ns);
+    @(posedge core_clk);
+    #(phase_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_pulse_at(input real hold_ns, input real phase_ns);
+    #(real'(below(1000)) / 1000.0);
+    ring_rst_n = 1'b0;
+    #(hold_ns);
+    @(posedge ring_clk);
+    #(phase_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
   task automatic mem_pulse(input real hold_ns);
     #(real'(below(1000)) / 1000.0);
     mem_rst_n = 1'b0;
+    mem_fell_at = $realtime;
     board_mem_reset($realtime, 4.0 * mem_period());
     #(hold_ns);
     if (rate_ack) begin
@@ -66,10 +90,12 @@ module rra_tb_resets (
   task automatic ring_pulse(input real hold_ns);
     #(real'(below(1000)) / 1000.0);
     ring_rst_n = 1'b0;
+    ring_fell_at = $realtime;
     #(hold_ns);
     @(posedge ring_clk);
     #0.2;
     ring_rst_n = 1'b1;
+    ring_rose_at = $realtime;
   endtask
 
   // the ring and the memory side together, as at power-up

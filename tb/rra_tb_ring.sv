@@ -15,6 +15,8 @@ module rra_tb_ring (
   localparam logic [1:0] KIND_WRITE = 2'd2;
   localparam logic [1:0] KIND_RESPONSE = 2'd3;
   localparam logic [31:0] ID_VALUE = 32'h52524101;
+  localparam int WATCH_TICKET = -2;
+  localparam real PERIOD = 4.0;
 
   typedef struct {
     logic valid;
@@ -29,27 +31,83 @@ module rra_tb_ring (
   entry_t sends[$];
   entry_t history[$];
   logic [31:0] results[int];
+  realtime results_at[int];
   int next_ticket = 0;
   int packets_seen = 0;
   int first_cycle_packets = 0;
   bit in_reset = 1'b1;
+  realtime edge_time = 0.0;
+
+  // register watch, each value with the ring edge whose state it shows
+  int watch_register = -1;
+  realtime watch_at[$];
+  logic [31:0] watch_values[$];
+
+  // packets at the reset release
+  entry_t release_sends[$];
+  int release_packets = 0;
+  realtime released_at = 0.0;
 
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = '0;
   end
 
-  task automatic access(input logic [1:0] kind, input logic [7:0] register, input logic [31:0] data,
-                        output logic [31:0] value);
+  function automatic entry_t request_entry(logic [1:0] kind, logic [7:0] register, logic [31:0] data);
     entry_t entry;
-    int ticket;
-    int waited;
-    ticket = next_ticket;
-    next_ticket++;
     entry.valid = 1'b1;
     entry.packet = {kind, NODE, register, data};
-    entry.ticket = ticket;
+    entry.ticket = next_ticket;
+    next_ticket++;
+    return entry;
+  endfunction
+
+  // request without waiting
+  function automatic int post(logic [1:0] kind, logic [7:0] register, logic [31:0] data);
+    entry_t entry;
+    entry = request_entry(kind, register, data);
     sends.push_back(entry);
+    return entry.ticket;
+  endfunction
+
+  // a request for the first cycle after the next ring reset
+  function automatic int post_at_release(logic [1:0] kind, logic [7:0] register, logic [31:0] data);
+    entry_t entry;
+    entry = request_entry(kind, register, data);
+    release_sends.push_back(entry);
+    return entry.ticket;
+  endfunction
+
+  task automatic collect(input int ticket, output logic [31:0] value, output realtime sampled_at);
+    int waited;
+    waited = 0;
+    while (!results.exists(ticket)) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("ring request %0d got no response", ticket));
+        value = 'x;
+        sampled_at = $realtime;
+        return;
+      end
+    end
+    value = results[ticket];
+    sampled_at = results_at[ticket];
+    results.delete(ticket);
+    results_at.delete(ticket);
+  endtask
+
+  function automatic void watch(int register);
+    watch_register = register;
+    watch_at.delete();
+    watch_values.delete();
+  endfunction
+
+  task automatic access(input logic [1:0] kind, input logic [7:0] register, input logic [31:0] data,
+                        output logic [31:0] value);
+    int ticket;
+    int waited;
+    ticket = post(kind, register, data);
     waited = 0;
     while (!results.exists(ticket)) begin
       @(posedge ring_clk);
@@ -62,6 +120,7 @@ module rra_tb_ring (
     end
     value = results[ticket];
     results.delete(ticket);
+    results_at.delete(ticket);
   endtask
 
   task automatic read(input logic [7:0] register, output logic [31:0] value);
@@ -126,8 +185,24 @@ module rra_tb_ring (
     end
     if (expected.ticket >= 0) begin
       results[expected.ticket] = ring_out_data[31:0];
+      results_at[expected.ticket] = edge_time - PERIOD;
+    end else if (expected.ticket == WATCH_TICKET) begin
+      watch_at.push_back(edge_time - PERIOD);
+      watch_values.push_back(ring_out_data[31:0]);
     end
   endfunction
+
+  always @(posedge ring_rst_n) begin
+    if (release_sends.size() != 0) begin
+      entry_t sent;
+      sent = release_sends.pop_front();
+      ring_in_valid = 1'b1;
+      ring_in_data = sent.packet;
+      history.push_back(sent);
+      release_packets++;
+      released_at = $realtime;
+    end
+  end
 
   initial forever begin
     entry_t sent;
@@ -135,6 +210,7 @@ module rra_tb_ring (
     bit first;
 
     @(posedge ring_clk);
+    edge_time = $realtime;
     #(drive_delay);
 
     if (!ring_rst_n) begin
@@ -162,11 +238,20 @@ module rra_tb_ring (
     end
     check_output(expected);
 
+    // a packet driven at a release after this edge is still waiting for its edge
+    if (released_at > edge_time) begin
+      continue;
+    end
+
     sent.valid = 1'b0;
     sent.packet = 48'({random32(), random32()});
     sent.ticket = -1;
     if (sends.size() != 0) begin
       sent = sends.pop_front();
+    end else if (watch_register >= 0) begin
+      sent.valid = 1'b1;
+      sent.packet = {KIND_READ, NODE, 8'(watch_register), random32()};
+      sent.ticket = WATCH_TICKET;
     end else if (chance(noise_percent)) begin
       sent.valid = 1'b1;
       sent.packet = noise_packet();

@@ -53,6 +53,7 @@ module rra_tb_scheduler (
   int ready_percent = 100;
   bit hold_ready = 1'b0;
   int done_delay_max = 8;
+  int done_delay_fixed = -1;
 
   // issue and data knobs
   int issue_percent = 100;
@@ -82,6 +83,7 @@ module rra_tb_scheduler (
   int bursts_driven = 0;
 
   int flush_dropped = 0;
+  int dropping = 0;
   int flush_returned = 0;
   int flush_state = FLUSH_IDLE;
   int flush_count = 0;
@@ -93,9 +95,28 @@ module rra_tb_scheduler (
   bit flush_fell = 1'b0;
   bit reflush_owed = 1'b0;
   int early_flushes = 0;
+  bit stale_done = 1'b0;
+  int flush_accept_max = 0;
+  int accept_wait = 0;
+  int watched_offer = -1;
+  realtime watched_offer_taken_at = 0.0;
   int quiet_cycles = 0;
   bit offer_open = 1'b0;
   logic [52:0] offer_fields = '0;
+
+  // handshake monitor
+  bit handshake_owed = 1'b1;
+  bit answer_armed = 1'b0;
+  bit answer_seen = 1'b0;
+  int settle_left = 0;
+  bit settle_was_one = 1'b0;
+  bit previous_flush = 1'b1;
+  bit previous_valid = 1'b0;
+  int memory_low_cycles = 0;
+  int flush_ends = 0;
+  realtime flush_end_at = 0.0;
+  int stale_lowerings = 0;
+  int first_allowed_offers = 0;
 
   logic [319:0] rddata[4];
   logic [7:0] rdvalid[4];
@@ -168,14 +189,24 @@ module rra_tb_scheduler (
   endfunction
 
   function automatic void stop_and_drop();
+    if (!flushing) begin
+      accept_wait = below(flush_accept_max + 1);
+    end
     flushing = 1'b1;
     for (int s = 0; s < 4; s++) begin
       while (waiting[s].size() != 0) begin
         read_t dropped;
         dropped = waiting[s].pop_front();
         board_drop(dropped.id);
+        dropping++;
       end
     end
+  endfunction
+
+  function automatic void end_flushing();
+    flushing = 1'b0;
+    flush_dropped = dropping;
+    dropping = 0;
   endfunction
 
   // hand-off and flush, on core_clk
@@ -186,39 +217,48 @@ module rra_tb_scheduler (
     @(posedge core_clk);
     #(core_drive_delay);
 
+    // an answer held across a core reset is stale for the flush that follows it
     if (!core_rst_n) begin
       sched_ready = 1'b0;
       offer_open = 1'b0;
       core_flush_owed = 1'b1;
+      if (flush_state == FLUSH_DONE) begin
+        stale_done = 1'b1;
+      end
+      if (sched_flush) begin
+        stop_and_drop();
+      end
       continue;
     end
     if (core_flush_owed && sched_valid) begin
       fail($sformatf("hand-off of sub %0d slot %0d offered before the flush that follows a core reset", sched_sub,
                      sched_slot));
     end
+    if (sched_flush) begin
+      stop_and_drop();
+    end
 
     case (flush_state)
       FLUSH_IDLE: begin
         if (sched_flush) begin
           reflush_owed = 1'b0;
+          stale_done = 1'b0;
           flush_state = FLUSH_DRAINING;
           flush_count++;
-          done_wait = below(done_delay_max + 1);
+          done_wait = (done_delay_fixed >= 0) ? done_delay_fixed : below(done_delay_max + 1);
           board_flush_seen();
-          flush_dropped = waiting_count();
           flush_returned = issued_count();
           for (int s = 0; s < 4; s++) begin
             flush_returned += active[s] ? 1 : 0;
           end
-          stop_and_drop();
         end
       end
       FLUSH_DRAINING: begin
         if (!sched_flush) begin
           fail("sched_flush fell before sched_flush_done");
           flush_state = FLUSH_IDLE;
-          flushing = 1'b0;
-        end else if (!reads_open()) begin
+          end_flushing();
+        end else if (!reads_open() && !sched_valid) begin
           if (done_wait > 0) begin
             done_wait--;
           end else begin
@@ -234,9 +274,9 @@ module rra_tb_scheduler (
             quiet_cycles = 8;
             flush_fell_at = $realtime;
             hold_left = done_hold_cycles;
-            if (!reflush_owed) begin
+            if (!reflush_owed && !stale_done) begin
               core_flush_owed = 1'b0;
-              flushing = 1'b0;
+              end_flushing();
             end
           end
           if (hold_left > 0) begin
@@ -251,7 +291,6 @@ module rra_tb_scheduler (
           flush_fell = 1'b0;
           reflush_owed = 1'b1;
           early_flushes++;
-          stop_and_drop();
         end
       end
     endcase
@@ -275,7 +314,15 @@ module rra_tb_scheduler (
       fail($sformatf("hand-off changed while waiting: %h then %h", offer_fields, fields));
     end
 
-    ready = flushing || (!hold_ready && chance(ready_percent));
+    // offers in a flush discarded after a random wait
+    if (flushing) begin
+      ready = accept_wait == 0;
+      if (accept_wait > 0) begin
+        accept_wait--;
+      end
+    end else begin
+      ready = !hold_ready && chance(ready_percent);
+    end
     sched_ready = ready;
     if (sched_valid && ready) begin
       int id;
@@ -289,9 +336,79 @@ module rra_tb_scheduler (
         entry.beats = '0;
         waiting[sched_sub].push_back(entry);
       end
+      if (id >= 0 && id == watched_offer) begin
+        watched_offer_taken_at = $realtime + core_period * 0.9;
+      end
     end
     offer_open = sched_valid && !ready;
     offer_fields = fields;
+  end
+
+  // flush handshake as the block sees it, sampled before the responder drives: done as taken at this edge, the
+  // block's outputs as launched at it
+  initial forever begin
+    bit fresh;
+    bit first_allowed;
+    @(posedge core_clk);
+    #(core_drive_delay / 2.0);
+
+    if (!core_rst_n) begin
+      handshake_owed = 1'b1;
+      answer_armed = 1'b0;
+      answer_seen = 1'b0;
+      settle_left = 0;
+      previous_flush = sched_flush;
+      previous_valid = 1'b0;
+      continue;
+    end
+    memory_low_cycles = mem_rst_n ? 0 : memory_low_cycles + 1;
+
+    if (previous_flush && !sched_flush_done) begin
+      answer_armed = 1'b1;
+    end
+    if (previous_flush && sched_flush_done && answer_armed) begin
+      answer_seen = 1'b1;
+    end
+    if (previous_flush && !sched_flush) begin
+      if (!sched_flush_done) begin
+        fail("sched_flush fell while sched_flush_done was low");
+      end
+      if (answer_seen) begin
+        if (memory_low_cycles > 3) begin
+          fail("a flush ended while mem_rst_n was low");
+        end
+        handshake_owed = 1'b0;
+        settle_left = 8;
+        flush_ends++;
+        flush_end_at = $realtime;
+      end else begin
+        stale_lowerings++;
+      end
+      answer_armed = 1'b0;
+      answer_seen = 1'b0;
+    end
+    if (!previous_flush && sched_flush) begin
+      handshake_owed = 1'b1;
+      answer_armed = 1'b0;
+      answer_seen = 1'b0;
+    end
+
+    fresh = sched_valid && !(previous_valid && !sched_ready);
+    first_allowed = settle_left == 0 && settle_was_one;
+    if (fresh && handshake_owed) begin
+      fail($sformatf("hand-off of sub %0d slot %0d offered before a flush was answered", sched_sub, sched_slot));
+    end else if (fresh && settle_left > 0) begin
+      fail($sformatf("hand-off of sub %0d slot %0d offered %0d cycles after the flush ended", sched_sub, sched_slot,
+                     8 - settle_left));
+    end else if (fresh && first_allowed) begin
+      first_allowed_offers++;
+    end
+    settle_was_one = settle_left == 1;
+    if (settle_left > 0) begin
+      settle_left--;
+    end
+    previous_flush = sched_flush;
+    previous_valid = sched_valid;
   end
 
   // DFI side of each subchannel, launched on the source clock that the PHY runs at

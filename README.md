@@ -15,7 +15,7 @@ The design is not signed off. It is placed, with every mode met at the slow corn
 | sustained return | at least 800 lines per 1000 core cycles (57.6 GB/s) | 800 (57.6 GB/s) | bench `workload`, `signoff --only bench` at `ac7dff5` |
 | read latency margin | at least 0 ps | 2,144 ps (12.63 ns of 14.78 ns at DDR5-6400, 13.86 ns of 16.44 ns at DDR5-4800) | bench `latency`, same run |
 | line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` at `93c1aca` |
-| mutants | 26 of 30 and 14 of 20 | passed, 7 survivors listed in `runs/bench.rst` | `signoff --only mutants` at `811f8f3` |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20, survivors in `runs/bench.rst` | `signoff --only bench,mutants`, second bench |
 | core clock, setup | 1,125 MHz at SS, 0.63 V, 100 C, 5% OCV | +44.7 ps, placed, ideal clocks | `place-3` at `eae9601` |
 | memory clocks, setup | 800 and 600 MHz | +47.6 ps and +245.9 ps, placed, ideal clocks | `place-3` |
 | ring and scan clocks, setup | 250 and 100 MHz | +1,718 ps and +710.7 ps, placed, ideal clocks | `place-3` |
@@ -27,7 +27,7 @@ The design is not signed off. It is placed, with every mode met at the slow corn
 | static IR drop | at most 2.5% per rail | 4.83% VDD, 3.28% VSS, estimate before the tree, default activity | `place-3` |
 | clock skew, insertion, DFI insertion match | 80 ps; 350 and 380 ps; 25 ps | not measured | |
 | Gray pointer skew | at most 800 ps | not measured | |
-| rate-switch simulation | 200 switches, no phase under 625 ps | not run to completion | |
+| rate-switch simulation | 200 switches under traffic, no phase under 625 ps, every line once and intact | 202 switches, 24,240 lines, shortest phase 625 ps at both muxes | `tests/rate_switch/results.txt` |
 
 The design was sized at its first synthesis: 72,641 cells against the plan's estimate of 48,000, with `DECODE_LANES` = 2, because one lane cannot reach the sustained return (`doc/specification.rst`, Size).
 
