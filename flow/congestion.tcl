@@ -1,7 +1,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(CONGESTION_ODB)
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+
+# clock nets are left out, because before the tree each is one net of up to 9,300 pins, which piled
+# 65,535 tracks of use onto one gcell edge and stopped the router (GRT-0229)
+global_route -congestion_iterations 30 -allow_congestion -verbose -skip_large_fanout_nets 1000 \
     -congestion_report_file $::env(CONGESTION_REPORT).overflow.rpt
 
 # track use by layer over the landing band, as the length that the guides put in the band against

@@ -33,7 +33,7 @@ ring_clk           1719.2           17.2
 Diagnosis
 ---------
 
-The mode SDC, which times one rate at a time, is nearly clean, while the flow SDC shows large misses on the same DFI input registers. The flow SDC puts both memory rates on the DFI inputs behind physically exclusive clocks, and after the tree their port budgets are taken from the mean arrival of each clock. The misses are therefore in how the flow SDC states the DFI inputs after the tree, not in the tree, and most of the 12,355 hold buffers answer a check that no sign-off mode makes. The flow SDC's DFI input delays after the tree must be made to match the two mode SDCs before the next tree run. The register-file clock pins also still need to be moved onto the register trees, as the plan states.
+The mode SDC, which times one rate at a time, is nearly clean on this database. The flow SDC read again on the same ``4_cts.odb`` gives correct reference-pin delays, and the tag input path then has +480 ps, so the -675.7 ps that repair reported was not a fault of the flow SDC's port budgets but a figure of the repair run itself, which was not traced further. The DFI hold misses come from the two channel trees' latencies, which differ by about 90 ps. The next tree must balance the two channel trees, move the register-file clock pins onto the register trees as the plan states, and set the clock wire layer, before hold repair is judged.
 
 Not checked
 -----------

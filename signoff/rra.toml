@@ -31,4 +31,17 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched after placement"
+reason = "scan flops are swapped after the floorplan and stitched after the first global placement; the chain order is in the flow's scan_chains.txt report"
+
+# in shift the clock-mux select registers still run on the raw memory clocks, at the specification's figures
+[[timing.clock]]
+name = ["mema_clk"]
+modes = ["shift"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = ["memb_clk"]
+modes = ["shift"]
+period_ns = 1.666667
+uncertainty_ns = [0.010, 0.045]

@@ -4,11 +4,11 @@ The read response aligner (`rra`) returns read data in a CXL Type-3 memory expan
 
 ![placement](runs/place.png)
 
-The placement above (run `place-3`) shows the 20 landing macros in two tiers above the receive band, one group of five per subchannel, and the tag table at the north-west corner.
+The placement above (run `place-4`) shows the 20 landing macros in two tiers above the receive band, one group of five per subchannel, and the tag table at the north-west corner.
 
 ## Status
 
-The design is not signed off. It is placed, with every mode met at the slow corner before the clock tree. The clock tree, routing, GDS and the whole `signoff` run are still open, and `signoff/pending` lists what is known to fail.
+The design is not signed off. It is placed, with every mode met at the slow corner before the clock tree. The figures of `place-4` and `cts-trial-1` come from the flow at commit `eae9601`; the bench figures from the RTL, which has not changed since `ac7dff5`. The clock tree, routing, GDS and the whole `signoff` run are still open, and `signoff/pending` lists what is known to fail.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -16,15 +16,15 @@ The design is not signed off. It is placed, with every mode met at the slow corn
 | read latency margin | at least 0 ps | 2,144 ps (12.63 ns of 14.78 ns at DDR5-6400, 13.86 ns of 16.44 ns at DDR5-4800) | bench `latency`, same run |
 | line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` at `93c1aca` |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20, survivors in `runs/bench.rst` | `signoff --only bench,mutants`, second bench |
-| core clock, setup | 1,125 MHz at SS, 0.63 V, 100 C, 5% OCV | +44.7 ps, placed, ideal clocks | `place-3` at `eae9601` |
-| memory clocks, setup | 800 and 600 MHz | +47.6 ps and +245.9 ps, placed, ideal clocks | `place-3` |
-| ring and scan clocks, setup | 250 and 100 MHz | +1,718 ps and +710.7 ps, placed, ideal clocks | `place-3` |
-| hold | at FF, every mode | not measured on a built tree | |
-| utilization at synthesis | 56% | 56.0% (60.6% after placement repair) | `synthesis-1`, `place-3` |
-| outline | 3:2 | die 206.55 by 137.70 um | `place-3` |
-| global-route overflow | none | none | `place-3` |
+| core clock, setup | 1,125 MHz at SS, 0.63 V, 100 C, 5% OCV | +43.4 ps, placed, ideal clocks | `place-4` |
+| memory clocks, setup | 800 and 600 MHz | +47.0 ps and +245.3 ps, placed, ideal clocks | `place-4` |
+| ring and scan clocks, setup | 250 and 100 MHz | +1,718.6 ps and +710.7 ps, placed, ideal clocks | `place-4` |
+| hold | at FF, every mode | -3.4 ps in `ddr6400` on a trial tree, other modes not measured | `cts-trial-1` |
+| utilization at synthesis | 56% | 56.0% (60.6% after placement repair) | `synthesis-1`, `place-4` |
+| outline | 3:2 | die 206.55 by 137.70 um | `place-4` |
+| global-route overflow | none | none, at placement | `place-4` |
 | SLVT share | at most 25% of cells | 12.1% at synthesis | `synthesis-1` |
-| static IR drop | at most 2.5% per rail | 4.83% VDD, 3.28% VSS, estimate before the tree, default activity | `place-3` |
+| static IR drop | at most 2.5% per rail | 2.89% VDD and 2.61% VSS at the clock roots, 0.98% elsewhere, estimate before the tree at default activity | `place-4` |
 | clock skew, insertion, DFI insertion match | 80 ps; 350 and 380 ps; 25 ps | not measured | |
 | Gray pointer skew | at most 800 ps | not measured | |
 | rate-switch simulation | 200 switches under traffic, no phase under 625 ps, every line once and intact | 202 switches, 24,240 lines, shortest phase 625 ps at both muxes | `tests/rate_switch/results.txt` |
