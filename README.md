@@ -27,6 +27,8 @@ The design is not signed off. It is placed, with every mode met at the slow corn
 | static IR drop | at most 2.5% per rail | 2.89% VDD and 2.61% VSS at the clock roots, 0.98% elsewhere, estimate before the tree at default activity | `place-4` |
 | clock skew, insertion, DFI insertion match | 80 ps; 350 and 380 ps; 25 ps | not measured | |
 | Gray pointer skew | at most 800 ps | not measured | |
+| scan shift | 16 chains, each bit out after exactly its chain's length | passed on the placed netlist, chains of 346 to 1,034 flops | `runs/scan-1.rst` |
+| control outputs after reset, four-state | none unknown | none unknown | `runs/xcheck-1.rst` |
 | rate-switch simulation | 200 switches under traffic, no phase under 625 ps, every line once and intact | 202 switches, 24,240 lines, shortest phase 625 ps at both muxes | `tests/rate_switch/results.txt` |
 
 The design was sized at its first synthesis: 72,641 cells against the plan's estimate of 48,000, with `DECODE_LANES` = 2, because one lane cannot reach the sustained return (`doc/specification.rst`, Size).
