@@ -51,4 +51,4 @@ The project needs the tools installed on the build machine: the `signoff` comman
 | `make timing`, `make congestion`, `make ir`, `make picture` | reports on the placed database |
 | `make scan` | the scan shift simulation of the stitched netlist |
 
-`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes.
+`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `make ci` took 40 minutes on a clean checkout at `d3c3d71`, most of it in global placement, which is over the 20-minute aim.
