@@ -1,3 +1,4 @@
 # physical design flow: synth, floorplan, place, cts, route, final
 include flow/flow.mk
+include flow/views.mk
 include tests/tests.mk

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with the views that ``make views`` writes: GDS, an abstract LEF, a Liberty timing model for each corner, the final netlist, SPEF for each corner and the SDC of each mode. This chapter lists what the chip around it must provide.
+The block is delivered as a hard macro with the views that ``make views`` writes: GDS, an abstract LEF, a Liberty timing model for each mode at the slow and the fast corner, the final netlist, SPEF for each corner and the SDC of each mode. This chapter lists what the chip around it must provide.
 
 Clocks
 ------
@@ -56,3 +56,33 @@ Pins and power
 --------------
 
 DFI pins are on the south edge in subchannel order, subchannel 0 at the west, each port's tags beside it. MemRd, scheduler, flit and credit pins are on the north edge. Ring, rate, clock, reset and scan pins are on the west edge. Signals use M1 to M7. The supply pins are the M8 and M9 mesh, and the static IR drop inside the block stays within the part of the 2.5% budget that the block level is given, so the chip grid above it must stay within the rest.
+
+Views
+-----
+
+``make views`` writes the views of the final database into ``build/views``. ``VIEWS_STAGE`` names an earlier database for a trial, whose parasitics are then estimated from placement and which has no GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``rra.gds``
+     - the final layout
+   * - ``rra.lef``
+     - abstract with pins, outline and obstructions over every layer in use
+   * - ``rra.v``
+     - final netlist without physical-only cells
+   * - ``rra_power.v``
+     - final netlist with supply pins, taps, fill and decap included
+   * - ``rra_slow.spef``, ``rra_fast.spef``
+     - parasitics extracted with the platform's rules. ASAP7 has one rule set, so the two files differ only in their date.
+   * - ``rra_ddr6400.sdc``, ``rra_ddr4800.sdc``, ``rra_shift.sdc``
+     - each mode's constraints as read on the final layout, with port delays resolved against a register clock pin
+   * - ``rra_MODE_slow.lib``, ``rra_MODE_fast.lib``
+     - timing model of each mode at each corner (cell ``rra``)
+
+Each timing model is written in an OpenROAD session of its own, with only that corner's Liberty and SPEF loaded, because with several corners in one session the fast model takes the slow clock-to-output delays. The constraints that a model is written from leave out ``set_driving_cell``, because the model would otherwise add the driver's delay to every arc, that of the clock port included. The chip times its own drivers at the pins.
+
+After writing, ``make views`` checks that every view is present and not empty, that the LEF and every model have the same pins, that each SPEF names ``rra`` and has nets, that no model was written with a driving cell, and that each mode's shortest clock-to-output delay at the fast corner is at most 0.9 times that at the slow corner. ``make views_check_bad_input`` writes one fast model with both corners loaded and shows that the check fails on it.
