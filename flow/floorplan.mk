@@ -10,3 +10,6 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
 export PDN_TCL = $(FLOW_DIR)/power.tcl
+
+# the flow unsets SDC_FILE before the hook scripts run, which read the flow SDC again under this name
+export RRA_FLOW_SDC = $(SDC_FILE)

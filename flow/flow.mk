@@ -24,7 +24,7 @@ STAGE = STAGE_VARIABLES='DECODE_LANES=$(DECODE_LANES) $(FLOW_DONT_USE)' flow/sta
 
 FLOW_COMMON = flow/config.mk $(wildcard constraints/rra_flow.sdc constraints/*.tcl)
 
-.PHONY: synth synth_area floorplan place cts route final
+.PHONY: synth synth_area floorplan place cts grt route final
 
 synth:
 	$(STAGE) synth - $(RTL_FILES) $(FLOW_COMMON) flow/synth.mk -- \
@@ -44,13 +44,16 @@ place: floorplan
 		$(ORFS) do-place
 
 cts: place
-	$(STAGE) cts place -- $(ORFS) do-cts
+	$(STAGE) cts place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl -- $(ORFS) do-cts
 
-route: cts
-	$(STAGE) route cts -- $(ORFS) do-route
+grt: cts
+	$(STAGE) grt cts flow/route.mk -- $(ORFS) do-5_1_grt
+
+route: grt
+	$(STAGE) route grt -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
-	$(STAGE) final route -- $(ORFS) do-finish
+	$(STAGE) final route flow/layer_rc.tcl -- $(ORFS) do-finish do-gds
 
 # timing of a stage's database in each sign-off mode, from its own SDC
 TIMING_STAGE ?= 3_place

@@ -52,3 +52,10 @@ utl::info FLW 901 "scan flops: $swapped swapped, [llength $kept] left plain on t
 foreach name $kept {
     utl::info FLW 902 "  plain: $name"
 }
+
+# Recreating the flops empties the pin list of the Gray pointer bound (a bound to the first stage
+# of the completion queue synchronisers), and an emptied list would leave it a bound on every path
+# from the memory clocks. The memory-clock exceptions are dropped and the flow SDC is read again,
+# so that the SDC written after the floorplan holds the bound on the scan twins.
+unset_path_exceptions -from [get_clocks {mema_clk memb_clk}]
+source $::env(RRA_FLOW_SDC)

@@ -1,0 +1,14 @@
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# timing is repaired once the tree exists and the port budgets are measured against it
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# the shift paths from one flop straight into the next hold with a few picoseconds at the fast
+# corner, so a larger margin buffers nearly every chain link
+export HOLD_SLACK_MARGIN = 5
+
+# larger leaf clusters than the tool's default take one buffer level out of the core tree
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 80

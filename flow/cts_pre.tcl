@@ -1,0 +1,99 @@
+# The flow SDC is read again, so that the tree is built and repaired against the constraints as
+# written rather than as carried through the stages.
+source $::env(RRA_FLOW_SDC)
+
+# the clock trees run on M4 and above, so estimate them on M5 rather than the default wire
+set_wire_rc -clock -layer M5
+
+# Each clock root cell (the scan and rate muxes) stands where the placer left it, near its port, and
+# would drive an unbuffered wire to the middle of its tree. It is moved to the centre of its registers
+# instead, so that the port's input buffer drives that wire, upsized to take the length.
+set block [ord::get_db_block]
+set root_cells {}
+foreach inst [$block getInsts] {
+    if {[string match *clock* [$inst getName]] && [string match AO22x2_* [[$inst getMaster] getName]]} {
+        lappend root_cells $inst
+    }
+}
+foreach root $root_cells {
+    set pending [list [[$root findITerm Y] getNet]]
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set sink [$iterm getInst]
+            if {![$iterm isInputSignal] && ![[$sink getMaster] isBlock]} {
+                continue
+            }
+            if {$sink in $root_cells} {
+                lappend pending [[$sink findITerm Y] getNet]
+                continue
+            }
+            lassign [$sink getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    $root setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    puts "[$root getName] moved to the centre of $count registers"
+}
+foreach port {mema_clk memb_clk} {
+    set bterm [$block findBTerm $port]
+    set micron [$block getDbUnitsPerMicron]
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [[$block getCoreArea] xMin] + $micron), [[$block getCoreArea] xMax] - 2 * $micron) / double($micron)}]
+    set y [expr {min(max([$box yMin], [[$block getCoreArea] yMin] + $micron), [[$block getCoreArea] yMax] - $micron) / double($micron)}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$bterm getNet] getName] -location [list $x $y] \
+        -buffer_name ${port}_input -net_name ${port}_buffered
+}
+foreach port {core_clk ring_clk scan_clk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            $buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+            puts "[$buffer getName] on $port is now BUFx12"
+        }
+    }
+}
+
+# Register-file clock pins are taken off the clock nets before the tree is built, because the tree
+# builder would otherwise give them a macro tree of their own with a different insertion delay.
+# Each pin remembers the flops of its net, and joins the nearest of their leaf buffers afterwards.
+set ::macro_clock_pins {}
+set ::clock_net_flops [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        # the register-file LEFs mark their clocks as signal pins
+        if {![string match *clk [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set net_name [$net getName]
+        if {![dict exists $::clock_net_flops $net_name]} {
+            set flops {}
+            foreach sink [$net getITerms] {
+                set sink_inst [$sink getInst]
+                if {![[$sink_inst getMaster] isBlock] && [[$sink getMTerm] getSigType] eq "CLOCK"} {
+                    lappend flops [$sink_inst getName]
+                }
+            }
+            if {![llength $flops]} {
+                error "no register shares the clock net $net_name of [$inst getName]"
+            }
+            dict set ::clock_net_flops $net_name $flops
+        }
+        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] $net_name]
+        $iterm disconnect
+    }
+}
+puts "register-file clock pins held out of the tree: [llength $::macro_clock_pins]"
