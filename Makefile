@@ -2,3 +2,4 @@
 include flow/flow.mk
 include flow/views.mk
 include tests/tests.mk
+include tests/checks.mk

@@ -33,8 +33,28 @@ CI_CORES ?= 8
 ci:
 	python3 -m pytest -q -p no:cacheprovider tests/test_ref.py
 	tests/xcheck/run.sh
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff-ci
 	$(MAKE) place NUM_CORES=$(CI_CORES)
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_bad_input
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(CI_CORES)
+
+# sign-off of the finished block: the flow to GDS, the whole signoff run with its figures recorded in
+# runs/signoff.csv, and the own checks of what signoff does not measure, each with its bad input; every
+# step runs, and the target fails at the end if any of them failed
+SIGNOFF_RUN_CORES ?= 8
+SIGNOFF_OWN = check_floorplan check_floorplan_bad_input \
+	check_clock_tree check_clock_tree_bad_input check_gray_skew check_gray_skew_bad_input \
+	check_area check_area_bad_input check_vt check_vt_bad_input scan xcheck rate_switch
+
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_CORES) --record --out build/signoff-full \
+		> build/signoff-full.log 2>&1 || status=1; \
+	tail -n 60 build/signoff-full.log; \
+	for check in $(SIGNOFF_OWN); do \
+		$(MAKE) --no-print-directory $$check CHECK_STAGE=6_final > build/$$check.log 2>&1 \
+			&& echo "PASS $$check" || { echo "FAIL $$check, see build/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
