@@ -136,3 +136,7 @@ Flow constraints
 ----------------
 
 The flow's SDC leaves the mux selects free and declares ``mema_clk`` and ``memb_clk`` physically exclusive, so that one tree behind each mux is built and repaired for both rates. The DFI inputs carry the budgets of both rates. ``scan_en`` is left free with a zero input delay, because the flow neither buffers nor repairs a net under case analysis, and the scan chain ends take every functional clock so that each chain is timed on its own clock as while shifting. The flow SDC is read again after the clock tree, as ``at_mean_arrival`` then adds each clock's reference pin.
+
+After the tree, the flow alone bounds the paths from ``scan_en`` by ``set_max_delay 4000 -ignore_clock_latency``: the enable is free in the flow only so that the shift paths get hold repair, it settles between shift and capture within a scan clock period, and every sign-off mode holds it constant by case analysis, so no sign-off path depends on this bound.
+
+The scan swap after the floorplan recreates every flop, and a recreated flop is no longer in the pin list of the Gray pointer bound. The swap therefore drops the memory-clock exceptions and reads the flow SDC again, so that the SDC carried through the stages holds the 640 ps bound on the scan twins' first synchronizer stages and not on every memory-clock path. Placement runs up to ``place-4`` were repaired against that blanket bound; their figures in ``runs/`` come from the mode SDCs and do not carry it.

@@ -1,6 +1,8 @@
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT buffers: the tree's insertion is about 15% shorter than with LVT ones, for a few hundred
+# cells of higher leakage
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
 # timing is repaired once the tree exists and the port budgets are measured against it
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -16,7 +16,7 @@ dict for {net_name flops} $::clock_net_flops {
 }
 # Each pin gets a buffer of its own, fed from the net ahead of that leaf buffer, so that it sees
 # about the same insertion delay and a sharp edge. The pin takes 25 fF, so the buffer is the largest.
-set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set index 0
 foreach entry $::macro_clock_pins {
     lassign $entry macro pin net_name

@@ -39,6 +39,8 @@ foreach root $root_cells {
         }
     }
     $root setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    # the root takes the tree's threshold voltage too
+    $root swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
     puts "[$root getName] moved to the centre of $count registers"
 }
 foreach port {mema_clk memb_clk} {
@@ -47,15 +49,15 @@ foreach port {mema_clk memb_clk} {
     set box [$bterm getBBox]
     set x [expr {min(max([$box xMin], [[$block getCoreArea] xMin] + $micron), [[$block getCoreArea] xMax] - 2 * $micron) / double($micron)}]
     set y [expr {min(max([$box yMin], [[$block getCoreArea] yMin] + $micron), [[$block getCoreArea] yMax] - $micron) / double($micron)}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$bterm getNet] getName] -location [list $x $y] \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [[$bterm getNet] getName] -location [list $x $y] \
         -buffer_name ${port}_input -net_name ${port}_buffered
 }
 foreach port {core_clk ring_clk scan_clk} {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         set buffer [$iterm getInst]
         if {[string match BUF* [[$buffer getMaster] getName]]} {
-            $buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-            puts "[$buffer getName] on $port is now BUFx12"
+            $buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+            puts "[$buffer getName] on $port is now BUFx12_ASAP7_75t_SL"
         }
     }
 }

@@ -76,7 +76,7 @@ foreach mode $::env(CHECK_MODES) {
 # the bounded trees must be found in every session
 foreach mode $::env(CHECK_MODES) {
     foreach corner $::env(CHECK_CORNERS) {
-        foreach root {u_core_clock_root u_clock_mux*} {
+        foreach root {u_core_clock_root u_clock_mux0 u_clock_mux1} {
             if {![dict exists $roots [list $mode $corner $root]]} {
                 fail "$mode $corner: no registers behind $root"
             }

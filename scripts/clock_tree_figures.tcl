@@ -28,8 +28,7 @@ proc clock_root {iterm} {
         }
         set net [[$inst findITerm A] getNet]
     }
-    # both channel muxes feed one domain
-    regsub {^(u_clock_mux)\d+$} $root {\1*} root
+    # each channel mux roots a tree of its own, and each tree is a domain with its own skew bound
     set clock_roots($key) $root
     return $root
 }
