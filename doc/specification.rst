@@ -210,6 +210,13 @@ Clocks
 
 Each channel clock mux is glitch-free. The select from the ring is synchronized on each raw source clock, the running leg's enable falls at its own clock's falling edge, and the other leg's enable rises only after the first has fallen. So no high or low phase at the output is shorter than the shorter phase of the two sources (625 ps). The scan leg follows, and ``u_core_clock_root`` and ``u_ring_clock_root`` give the other roots their scan legs.
 
+Clock trees
+~~~~~~~~~~~
+
+One tree is built behind each root: ``u_core_clock_root`` for the core, each channel mux's scan leg for its channel, and ``u_ring_clock_root`` for the ring. The flow's SDC declares ``mema_clk`` and ``memb_clk`` physically exclusive and leaves the mux selects free, so the same buffers are built once and repaired for 800 MHz, 600 MHz and hold at the fast corner in both modes. In shift, ``scan_clk`` runs through every root and so through the same trees. Each root cell is moved to the centre of its registers before the tree is built, and each clock port gets a large input buffer that drives the wire to it. The register-file clock pins are taken off the clock nets while the tree is built and each then gets a buffer of its own, fed from the net ahead of the nearest leaf buffer of the registers that share its clock, so the macros hang on the register trees and not on a macro tree of their own.
+
+The tree buffers, root cells and port and macro clock buffers are SLVT, where the plan had LVT. A tree trial with LVT buffers on an earlier placement, whose database was not kept, reported up to 382 ps of core insertion at the slow corner, over the 350 ps bound; the SLVT tree of ``route-1`` reports up to 326 ps, both nominal from the tree builder's report. The tree has a few hundred cells, so its share of the leakage and of the SLVT cell count stays small; the SLVT share is checked against its bound of 25% on the final database.
+
 Resets
 ------
 
@@ -321,9 +328,9 @@ The ring node and both clock muxes stand at the west edge beside their pins. The
 Scan
 ----
 
-Sixteen chains are balanced by length, each within one clock domain, so no lockup latch is needed. Falling-edge flops stand at the head of each chain, since a rising-edge flop after them takes their bit half a cycle later, as a lockup latch would. The kit's scan flop has only an inverted output, so a chain inverts at every flop, and the scan shift simulation expects that. The registers on the raw memory clocks inside the clock muxes are not scanned.
+Sixteen chains stay each within one clock domain, so no lockup latch is needed, and are balanced by length within their domain: the stitch gives each further chain to the domain with the longest chains, so the core has nine chains of 1,033 and 1,034 flops, each channel three of 874, and the ring one of 346. Falling-edge flops stand at the head of each chain, since a rising-edge flop after them takes their bit half a cycle later, as a lockup latch would. The kit's scan flop has only an inverted output, so a chain inverts at every flop, and the scan shift simulation expects that. The registers on the raw memory clocks inside the clock muxes are not scanned.
 
 Verification
 ------------
 
-The slot protocol was model-checked before the RTL of the units that carry it (:doc:`model_check`). A Python reference model gives every response, data flit and counter from a stimulus, and its vectors are replayed by the testbench. The self-checking testbench was written from :doc:`interface` by someone other than the RTL's authors. Its runs cover the sustained workload, latency at both rates, symbol errors and poison, stalls and credits, each reset alone in mid-traffic with a transfer in its first cycle after, a configuration change and rate switches. The review findings and the test or run that covers each are in :doc:`design_review`.
+The slot protocol was model-checked before the RTL of the units that carry it (:doc:`model_check`). A Python reference model gives every response, data flit and counter from a stimulus, and its vectors are replayed by the testbench. The self-checking testbench was written from :doc:`interface`, not from the RTL. Its runs cover the sustained workload, latency at both rates, symbol errors and poison, stalls and credits, each reset alone in mid-traffic with a transfer in its first cycle after, a configuration change and rate switches. The review findings and the test or run that covers each are in :doc:`design_review`.

@@ -92,11 +92,15 @@ set details {}
 foreach row $rows {
     lassign $row mode corner clock root count low low_pin high high_pin
     set skew [expr {$high - $low}]
-    # insertion is bounded behind the core root and the channel muxes, and only reported elsewhere
-    switch -glob -- $root {
-        u_core_clock_root { set limit $insertion_max }
-        u_clock_mux* { set limit $channel_max }
-        default { set limit - }
+    # Insertion is bounded for the core and memory clocks behind the core root and the channel muxes,
+    # and only reported elsewhere: the specification bounds skew in every mode, but insertion only for
+    # the core and memory clocks, which scan_clk is not.
+    set limit -
+    if {$clock in {core_clk mema_clk memb_clk}} {
+        switch -glob -- $root {
+            u_core_clock_root { set limit $insertion_max }
+            u_clock_mux* { set limit $channel_max }
+        }
     }
     set result pass
     if {$skew > $skew_max} {
