@@ -35,6 +35,14 @@ set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
+# With scan_en at 1 every scan flop takes its scan input, and its D pin is not observed: the kit's
+# Liberty conditions the D checks on !SE, and tests/scan/check_scan_function.py proves from the cells'
+# next-state functions that no scan flop's next state depends on D while SE is 1. The default D hold
+# arc that the timer keeps beside the conditional ones is therefore dropped in shift. It would
+# otherwise see functional paths (port inputs, crossings between trees of different insertion) into
+# pins that the shift ignores.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
+
 # rate select into the mux select synchronisers, and mux state back to the ring node
 set_max_delay 800 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {mema_clk memb_clk}]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {mema_clk memb_clk}]

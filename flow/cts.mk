@@ -7,9 +7,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # timing is repaired once the tree exists and the port budgets are measured against it
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# the shift paths from one flop straight into the next hold with a few picoseconds at the fast
-# corner, so a larger margin buffers nearly every chain link
-export HOLD_SLACK_MARGIN = 5
+# Margins over the flow's own timing, which reads placement and global-route estimates: in route-1,
+# with 0 ps for setup and 5 ps for hold, sign-off's extraction left one input path 1.8 ps short and
+# two hold paths under 0.2 ps short. The shift paths from one flop straight into the next hold with a
+# few picoseconds at the fast corner, so a larger hold margin buffers many chain links.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
 
 # larger leaf clusters than the tool's default take one buffer level out of the core tree
 export CTS_CLUSTER_SIZE = 30

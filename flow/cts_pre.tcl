@@ -62,6 +62,28 @@ foreach port {core_clk ring_clk scan_clk} {
     }
 }
 
+# scan_mode selects the scan leg of every root, straight and through one inverter, and the flow SDC
+# holds it at 0, so no repair sizes its drivers: in route-1 an INVx1 drove the four roots across the
+# die with 1.1 ns of slew. Its input buffer and the inverter are upsized to drive the roots' wires.
+set scan_mode_buffer ""
+foreach iterm [[[$block findBTerm scan_mode] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set scan_mode_buffer [$iterm getInst]
+    }
+}
+if {$scan_mode_buffer eq "" || ![string match BUF* [[$scan_mode_buffer getMaster] getName]]} {
+    error "scan_mode has no input buffer"
+}
+$scan_mode_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach iterm [[[$scan_mode_buffer findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]]} {
+        $load swapMaster [[ord::get_db] findMaster INVx11_ASAP7_75t_L]
+        puts "[$load getName] on the inverted scan_mode is now INVx11_ASAP7_75t_L"
+    }
+}
+puts "[$scan_mode_buffer getName] on scan_mode is now BUFx12f_ASAP7_75t_L"
+
 # Register-file clock pins are taken off the clock nets before the tree is built, because the tree
 # builder would otherwise give them a macro tree of their own with a different insertion delay.
 # Each pin remembers the flops of its net, and joins the nearest of their leaf buffers afterwards.

@@ -11,14 +11,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+# M9 at the pitch of M8: at 21.6 um the east edge's macros lay 20 um from the last VDD strap and
+# dropped 2.59% in route-1
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run east-west and M7 carries no straps, so the mesh lands on the M5 straps through
 # stacked vias, at a cut pitch that the spacing rules above M6 allow
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# at most four rows of cuts, so that the landing pads on M6 stay within its 0.64 um width limit
+# across the 1.6 um M8 strap (rule M6.W.2, 219 markers in route-1)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # register files: M5 straps over each macro take its M4 stripes, and since a macro draws 2.6 mA they
@@ -27,4 +31,4 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_64
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4

@@ -136,7 +136,7 @@ module rra_req (
     logic [3:0][4:0] free_head;
 
     for (genvar s = 0; s < 4; s++) begin : g_free
-        logic [4:0] slots [32];
+        logic [31:0][4:0] slots;
         logic [5:0] read_pointer;
         logic [5:0] write_pointer;
         logic       push;

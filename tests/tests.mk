@@ -33,6 +33,7 @@ CI_CORES ?= 8
 ci:
 	python3 -m pytest -q -p no:cacheprovider tests/test_ref.py
 	tests/xcheck/run.sh
+	$(MAKE) scan_function scan_function_bad_input
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff-ci
 	$(MAKE) place NUM_CORES=$(CI_CORES)
 	$(MAKE) check_floorplan
@@ -45,7 +46,8 @@ ci:
 SIGNOFF_RUN_CORES ?= 8
 SIGNOFF_OWN = check_floorplan check_floorplan_bad_input \
 	check_clock_tree check_clock_tree_bad_input check_gray_skew check_gray_skew_bad_input \
-	check_area check_area_bad_input check_vt check_vt_bad_input scan xcheck rate_switch
+	check_area check_area_bad_input check_vt check_vt_bad_input scan scan_function scan_function_bad_input \
+	xcheck rate_switch
 
 .PHONY: signoff
 signoff: final
@@ -58,3 +60,16 @@ signoff: final
 			&& echo "PASS $$check" || { echo "FAIL $$check, see build/$$check.log"; status=1; }; \
 	done; \
 	exit $$status
+
+# proof behind the shift-mode exception on the scan flops' D pins, and the proof failing on a cell
+# whose next state depends on D while SE is 1
+.PHONY: scan_function scan_function_bad_input
+scan_function:
+	python3 tests/scan/check_scan_function.py
+
+scan_function_bad_input:
+	mkdir -p build
+	sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!D * !SE) + (!D) + (SE * !SI)"/' \
+		$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib > build/scan_function_bad.lib
+	if python3 tests/scan/check_scan_function.py build/scan_function_bad.lib; then \
+		echo "check_scan_function passed a scan flop that observes D while SE is 1"; exit 1; fi
