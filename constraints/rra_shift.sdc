@@ -43,14 +43,20 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 # pins that the shift ignores.
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
 
-# rate select into the mux select synchronisers, and mux state back to the ring node
+# rate select into the mux select synchronisers, bounded as an asynchronous crossing
 set_max_delay 800 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {mema_clk memb_clk}]
+# the rate select crossing has no hold check between these asynchronous clocks
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {mema_clk memb_clk}]
+# mux state back to the ring node, bounded as an asynchronous crossing
 set_max_delay 800 -ignore_clock_latency -from [get_clocks {mema_clk memb_clk}] -to [get_clocks scan_clk]
+# the mux state crossing has no hold check between these asynchronous clocks
 set_false_path -hold -from [get_clocks {mema_clk memb_clk}] -to [get_clocks scan_clk]
 
-# mux select handshake between the raw memory clocks
+# mux select handshake from the mema_clk leg to the memb_clk leg, bounded as an asynchronous crossing
 set_max_delay 800 -ignore_clock_latency -from [get_clocks mema_clk] -to [get_clocks memb_clk]
+# the handshake from mema_clk to memb_clk has no hold check between these asynchronous clocks
 set_false_path -hold -from [get_clocks mema_clk] -to [get_clocks memb_clk]
+# mux select handshake from the memb_clk leg to the mema_clk leg, bounded as an asynchronous crossing
 set_max_delay 800 -ignore_clock_latency -from [get_clocks memb_clk] -to [get_clocks mema_clk]
+# the handshake from memb_clk to mema_clk has no hold check between these asynchronous clocks
 set_false_path -hold -from [get_clocks memb_clk] -to [get_clocks mema_clk]

@@ -15,7 +15,15 @@ place-2      detailed placement  5.8             0               -9.6           
 place-3      detailed placement  44.7            0               -16.2          0              16,234      ``place-3.rst``
 place-4      detailed placement  43.4            0               -16.2          0              16,234      ``place-4.rst``
 cts-trial-1  clock tree          5.3                             -3.4                           16,229      ``cts-trial-1.rst``
+route-1      GDS                 -1.8            -4.0            -107.4         0         219  16,486      ``route-1.rst``
 ===========  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
 
 ``check-floorplan.rst`` records the floorplan check failing on a bad input. ``place.png`` is the
-placement of place-4, made by ``make picture``.
+placement of place-4, ``route.png`` the routed block of route-1, both made by ``make picture``.
+``own-checks-1.rst`` records each own check failing on its bad input.
+
+route-1's figures are sign-off's (``signoff-1.rst``): setup at the slow corner over every mode with
+extracted parasitics, TNS the sum over the 5 failing endpoints, hold the worst over every mode at both
+corners (the shift mode's, on D pins that the shift does not observe), and DRC the markers of the one
+failing rule in the windows that the deck sampled. Its area is ``check_area``'s cells and macros
+without fill.

@@ -2,10 +2,14 @@ include = "signoff/rra.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's results; -D results=FOLDER judges another copy of them
+[vars]
+results = "build/flow/results/asap7/rra/base"
+
 [files]
-synth = "build/flow/results/asap7/rra/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rra/base/6_final.odb"
-gds = "build/flow/results/asap7/rra/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "ddr6400"
