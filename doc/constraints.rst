@@ -132,6 +132,16 @@ Each crossing between asynchronous clocks is bounded by ``set_max_delay -ignore_
 
 800 ps is the longest ``set_max_delay`` that the specification allows.
 
+Scan flops' D pins in shift
+---------------------------
+
+In ``shift`` the SDC drops the hold check into the D pin of every scan flop (``set_false_path -hold -to`` the D pins of the SDF cells). With ``scan_en`` held at 1 every scan flop takes its scan input, so the D pins are not observed: the kit's Liberty gives the D setup and hold checks only under ``!SE``, but the timer also keeps an unconditional default arc, and with it sees functional paths into those pins, DFI inputs into the receive ports and crossings between trees of different insertion, as hold misses (503 endpoints at the fast corner in ``route-1``). The exception lies inside one clock, ``scan_clk``, so it rests on a proof: ``make scan_function`` evaluates the next-state function of every scan cell in the kit's sequential Liberty files over all values of D, SE and SI, and shows that no scan flop's next state depends on D while SE is 1. ``make scan_function_bad_input`` shows the proof failing on a cell whose function was spoiled to depend on D. CI runs both. The SI pins, the scan ports and every other output keep their hold checks.
+
+Shift-mode hold ECO
+-------------------
+
+The flow's SDC times each chain and the ring outputs against the functional clock of their own tree, while the shift SDC times every port against the mean arrival of ``scan_clk`` over all registers, which the core tree dominates. The ring tree reaches its registers 150 to 200 ps before that mean, so the ring outputs and the scan output of the ring's chain change too early for the shift mode's output hold, and a few scan inputs into chain heads on the late core tree too early for their SI pins. ``flow/eco.tcl`` repairs that after routing: it reads the routed database with its extracted parasitics and the shift SDC, inserts hold buffers with a 10 ps margin, places them while every other cell stays locked, and routes again only the nets that changed, before the final report and GDS are written.
+
 Flow constraints
 ----------------
 

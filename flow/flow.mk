@@ -52,8 +52,18 @@ grt: cts
 route: grt
 	$(STAGE) route grt -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# fill and a first final report, the shift-mode hold ECO on that database with its extracted
+# parasitics, then the final report and GDS of the ECO's result
+ECO_HOLD_MARGIN ?= 10
 final: route
-	$(STAGE) final route flow/layer_rc.tcl -- $(ORFS) do-finish do-gds
+	$(STAGE) final route flow/layer_rc.tcl flow/eco.tcl constraints/rra_shift.sdc $(wildcard constraints/*.tcl) -- \
+		$(MAKE) --no-print-directory final_steps
+
+.PHONY: final_steps
+final_steps:
+	$(ORFS) do-finish
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) do-6_report do-gds
 
 # timing of a stage's database in each sign-off mode, from its own SDC
 TIMING_STAGE ?= 3_place
