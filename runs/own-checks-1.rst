@@ -51,7 +51,21 @@ the bad-input target also requires the spoiled register to be named as the lates
 Not seen
 --------
 
-The scan shift simulation was seen to fail in ``scan-1.rst``, the floorplan check in
-``check-floorplan.rst``, and the views check by ``make views_check_bad_input`` in a trial on a placed
-database. The bad-input targets above were run on the placed and tree databases, not on the routed
+``views_check``, on the views of ``route-1``
+---------------------------------------------
+
+``make views_check_bad_input`` wrote the ``ddr6400`` fast model again with both corners loaded in one
+session, and the views check failed on it, as the fast model then takes the slow clock-to-output::
+
+    FAIL liberty/ddr6400/corners: shortest clock-to-output 219.4 ps fast, 216.8 ps slow, ratio 1.01 (at most 0.9)
+    views: FAIL, 1 failed
+
+The proof behind the shift exception fails on a cell spoiled to depend on D while SE is 1
+(``make scan_function_bad_input``, in CI)::
+
+    FAIL SDFHx1_ASAP7_75t_L in scan_function_bad.lib: with SE = 1 the next state depends on D: (!D * !SE) + (!D) + (SE * !SI)
+    check_scan_function: 8 failed of 8 cells
+
+The scan shift simulation was seen to fail in ``scan-1.rst`` and the floorplan check in
+``check-floorplan.rst``. The bad-input targets above were run on the placed and tree databases, not on the routed
 one; ``make signoff`` runs them on the routed one.
