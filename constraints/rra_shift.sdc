@@ -38,10 +38,10 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 # With scan_en at 1 every scan flop takes its scan input, and its D pin is not observed: the kit's
 # Liberty conditions the D checks on !SE, and tests/scan/check_scan_function.py proves from the cells'
 # next-state functions that no scan flop's next state depends on D while SE is 1. The default D hold
-# arc that the timer keeps beside the conditional ones is therefore dropped in shift. It would
-# otherwise see functional paths (port inputs, crossings between trees of different insertion) into
-# pins that the shift ignores.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
+# arc that the timer keeps beside the conditional ones is therefore dropped in shift for paths from
+# registers, such as the crossings between trees of different insertion. Paths from the ports keep
+# their hold checks, as every clocked port does.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
 
 # rate select into the mux select synchronisers, bounded as an asynchronous crossing
 set_max_delay 800 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {mema_clk memb_clk}]

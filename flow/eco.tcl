@@ -20,6 +20,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/rra_shift.sdc
 set_propagated_clock [all_clocks]
+# For the ECO alone, the port paths into scan flops' D pins are dropped too: in shift those pins are
+# not observed, and delay cells on the functional inputs would take from their budgets in the
+# functional modes, which this session does not see. Their hold in shift stays judged by sign-off.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
 source $::env(PLATFORM_DIR)/setRC.tcl
 # one set of extraction rules serves both corners, and each corner reads it
 foreach corner $::env(CORNERS) {
