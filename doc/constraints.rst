@@ -140,7 +140,7 @@ In ``shift`` the SDC drops the hold check into the D pin of every scan flop (``s
 Shift-mode hold ECO
 -------------------
 
-The flow's SDC times each chain and the ring outputs against the functional clock of their own tree, while the shift SDC times every port against the mean arrival of ``scan_clk`` over all registers, which the core tree dominates. The ring tree reaches its registers 150 to 200 ps before that mean, so the ring outputs and the scan output of the ring's chain change too early for the shift mode's output hold, and a few scan inputs into chain heads on the late core tree too early for their SI pins. ``flow/eco.tcl`` repairs that after routing: it reads the routed database with its extracted parasitics and the shift SDC, inserts hold buffers with a 10 ps margin, places them while every other cell stays locked, and routes again only the nets that changed, before the final report and GDS are written.
+The flow's SDC times each chain and the ring outputs against the functional clock of their own tree, while the shift SDC times every port against the mean arrival of ``scan_clk`` over all registers, which the core tree dominates. The ring tree reaches its registers 150 to 200 ps before that mean, so the ring outputs and the scan output of the ring's chain change too early for the shift mode's output hold, and a few scan inputs into chain heads on the late core tree too early for their SI pins. ``flow/eco.tcl`` (``make eco``) is to repair that after routing: it reads the routed database with its extracted parasitics and the shift SDC, inserts hold buffers with a 10 ps margin, places them while every other cell stays locked, and routes again only the nets that changed, before the final report and GDS are written again. For itself it also drops the hold checks of the port paths into the scan flops' D pins, so that it puts no delay cells on the functional inputs. On ``route-2`` it found the shift mode's hold at -34.8 ps, inserted 410 buffers and routed 816 nets again, but its detailed routing stopped at DRT-1231, a pin without an access point on a net that it had not touched, so it is not yet part of the final stage, and the shift mode's output and SI hold misses stand open.
 
 Flow constraints
 ----------------

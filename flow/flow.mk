@@ -52,16 +52,15 @@ grt: cts
 route: grt
 	$(STAGE) route grt -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# fill and a first final report, the shift-mode hold ECO on that database with its extracted
-# parasitics, then the final report and GDS of the ECO's result
-ECO_HOLD_MARGIN ?= 10
 final: route
-	$(STAGE) final route flow/layer_rc.tcl flow/eco.tcl constraints/rra_shift.sdc $(wildcard constraints/*.tcl) -- \
-		$(MAKE) --no-print-directory final_steps
+	$(STAGE) final route flow/layer_rc.tcl -- $(ORFS) do-finish do-gds
 
-.PHONY: final_steps
-final_steps:
-	$(ORFS) do-finish
+# Shift-mode hold ECO on the final database (flow/eco.tcl), then the final report and GDS of its result.
+# Not part of the final stage yet: on route-2 its detailed routing stopped at DRT-1231, a pin without an
+# access point on a net that it had not touched.
+ECO_HOLD_MARGIN ?= 10
+.PHONY: eco
+eco: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ORFS) do-6_report do-gds
 

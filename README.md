@@ -75,4 +75,4 @@ The project needs the tools installed on the build machine: the `signoff` comman
 | `make rate_switch`, `make xcheck`, `make model` | the 200-switch simulation, the four-state check, the Murphi models of the slot protocol |
 | `make timing`, `make congestion`, `make ir`, `make picture` | reports on a stage's database |
 
-`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `make ci` took 40 minutes on a clean checkout at `d3c3d71`, most of it in global placement; the whole flow to GDS took about 115 minutes on 8 threads in `route-1`.
+`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `.ci/run` passed on a clean checkout of `114285b` in 39 minutes with 6 threads, most of it in placement and the early sign-off run; the whole flow to GDS took about 115 minutes on 8 threads in `route-1`, 70 of them in detailed routing.
