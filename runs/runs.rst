@@ -16,6 +16,7 @@ place-3      detailed placement  44.7            0               -16.2          
 place-4      detailed placement  43.4            0               -16.2          0              16,234      ``place-4.rst``
 cts-trial-1  clock tree          5.3                             -3.4                           16,229      ``cts-trial-1.rst``
 route-1      GDS                 -1.8            -4.0            -107.4         0         219  16,486      ``route-1.rst``
+route-2      GDS                 44.3            0               -30.0          0         0    16,649      ``route-2.rst``
 ===========  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
 
 ``check-floorplan.rst`` records the floorplan check failing on a bad input. ``place.png`` is the
@@ -26,4 +27,6 @@ route-1's figures are sign-off's (``signoff-1.rst``): setup at the slow corner o
 extracted parasitics, TNS the sum over the 5 failing endpoints, hold the worst over every mode at both
 corners (the shift mode's, on D pins that the shift does not observe), and DRC the markers of the one
 failing rule in the windows that the deck sampled. Its area is ``check_area``'s cells and macros
-without fill.
+without fill. route-2's figures are sign-off's too (``signoff-2.rst``), its hold the worst over every
+mode at both corners (the shift mode's output hold at the fast corner), and DRC the markers of rules
+that stock blocks do not break.

@@ -6,44 +6,44 @@ The block is flat: it has no hardened partition, so flat timing across a hierarc
 
 ![routed block](runs/route.png)
 
-The routed block of run `route-1`: the 20 landing macros in two tiers above the receive band, crossed on M5 to M7, and the tag table at the north-west corner.
+The routed block of run `route-2`: the 20 landing macros in two tiers above the receive band, crossed on M5 to M7, and the tag table at the north-west corner.
 
 ## Status
 
-The design is not signed off. It has been routed to GDS once (`route-1`, flow files of commit `5f91fa9`) and judged by a whole `signoff` run in all three modes at the slow and fast corners (`signoff-1`): 22 checks passed and six failed, `rtl`, `ir`, `drc`, `slack`, `electrical` and `exceptions`, each listed in `signoff/pending` with its figure. Commit `b5170f4` carries a fix for each miss and a second full run, `route-2`, has not been judged yet. The shift-mode hold misses at the ring outputs, `scan_out[15]` and five scan-chain heads are left for the scripted ECO of `flow/eco.tcl`, which has not yet completed on a routed database.
+The design is not signed off. It has been routed to GDS twice. `route-1` (flow files of `5f91fa9`) was judged by a whole `signoff` run in all three modes at the slow and fast corners (`signoff-1`): 22 checks passed, and `rtl`, `ir`, `drc`, `slack`, `electrical` and `exceptions` failed. Commit `b5170f4` fixed each of those, and `route-2` at those fixes was judged whole again (`signoff-2`, at `ed0ff4b`): 21 checks passed; `drc`, `electrical` and `exceptions` failed only because their rows from `route-1` were still pending with nothing failing under them (the rows are removed); `slack`, `clocks`, `ir` and `rtl` fail. Both functional modes now meet setup and hold at both corners. What fails is listed in `signoff/pending` with its figure: the shift mode's hold at the ring outputs, at three scan-chain heads and on port paths into scan flops' D pins; the clock-pin slew of one leaf of the core tree; the static IR drop (3.19%); 40 registers that do not match the RTL through a merged register; and the skew of channel 1's clock tree (own check). The shift-mode hold ECO (`make eco`) stopped in detailed routing on `route-2` and is not part of the flow yet.
 
 The RTL is frozen at commit `b5170f4`. Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained return | at least 800 lines per 1000 core cycles (57.6 GB/s) | 800 (57.6 GB/s) | `signoff-1` (bench) |
-| read latency margin | at least 0 ps | 2,144 ps (12.63 ns of 14.78 ns at DDR5-6400, 13.86 ns of 16.44 ns at DDR5-4800) | `signoff-1` (bench) |
-| line and branch coverage | at least 90% | passed, 3 of 3 items | `signoff-1`; in CI |
-| mutants | 26 of 30 and 14 of 20 | passed, 5 survivors in `runs/bench.rst` | `signoff-1`; in CI |
-| core clock, setup | 1,125 MHz at SS, 0.63 V, 100 C, 5% OCV | -1.8 ps: one input path, `flit_ready` into the packer (5 endpoints) | `signoff-1` |
-| memory clocks, setup | 800 and 600 MHz | +88.1 ps (`mema_clk`, `ddr6400`) and +291.6 ps (`memb_clk`, `ddr4800`) | `signoff-1` |
-| ring and scan clocks, setup | 250 and 100 MHz | +1,685.2 ps and +699.2 ps | `signoff-1` |
-| hold, functional modes | at least 0 at SS and FF | -0.2 ps (`memb_clk`, `ddr4800`, SS), -0.1 ps (FF), one endpoint each | `signoff-1` |
-| hold, shift | at least 0 at SS and FF | -107.4 ps (SS), -92.9 ps (FF) on D pins that the shift does not observe; with the D-pin exception 5 SI pins at -4.1 ps (FF); outputs -38.1 ps (FF) | `signoff-1`, then `--only slack` with the new SDC |
-| clock skew per tree, every mode | at most 80 ps | 76.8 ps worst (channel 1 tree, shift, slow) | `make check_clock_tree`, `route-1` |
-| insertion | 350 ps core, 380 ps memory | 338.8 ps core, 343.5 ps memory (slow, late, with derates) | same |
-| DFI insertion match between rates | at most 25 ps | 18.3 ps (subchannels 0 and 1, slow) | same |
-| Gray pointer arrival spread | at most 800 ps | 129.6 ps | `make check_gray_skew`, `route-1` |
-| slew | Liberty's limits | 1.105 ns against 0.32 ns at the roots' scan selects, and 41 pins up to 5% over | `signoff-1` |
-| static IR drop | at most 2.5% per rail | 2.59% VDD at a register file at the east edge | `signoff-1` |
-| DRC | no class beyond a stock block's | M6.W.2, 219 markers in the sampled windows, from the power grid's via stacks | `signoff-1` |
-| RTL against netlist | every register matched | 2,305 of 14,702 registers and 21 macro inputs not matched | `signoff-1` |
-| global-route overflow | none | none; M6 at 22% | `route-1` |
-| detailed-route violations | none | 0 after 8 iterations | `route-1` |
-| die outline | 3:2 at 56% of the first synthesis | 206.55 by 137.70 um, 28,441.9 um2 | `make check_area`, `route-1` |
-| utilization | at most 70% (routing) | 61.8% of the core, cells and macros, fill left out | same |
-| SLVT share | at most 25% of cells | 5.6% | `make check_vt`, `route-1` |
-| scan shift | 16 chains, each bit out after exactly its chain's length | passed on the routed netlist, chains of 346 to 1,034 flops | `make scan`, `route-1` |
-| control outputs after reset, four-state | none unknown | none unknown | `runs/xcheck-1.rst` |
-| rate-switch simulation | 200 switches under traffic, no phase under 625 ps, every line once and intact | 202 switches, 24,240 lines, shortest phase 625 ps at both muxes | `tests/rate_switch/results.txt` |
-| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all 15 written and checked | `make views`, `route-1` |
+| sustained return | at least 800 lines per 1000 core cycles (57.6 GB/s) | 800 (57.6 GB/s) | `signoff-2` (bench) |
+| read latency margin | at least 0 ps | 2,144 ps (12.63 ns of 14.78 ns at DDR5-6400, 13.86 ns of 16.44 ns at DDR5-4800) | `signoff-2` (bench) |
+| line and branch coverage | at least 90% | passed, 3 of 3 items | `signoff-2`; in CI |
+| mutants | 26 of 30 and 14 of 20 | passed, 5 survivors in `runs/bench.rst` | `signoff-2`; in CI |
+| core clock, setup | 1,125 MHz at SS, 0.63 V, 100 C, 5% OCV | +44.3 ps | `signoff-2` |
+| memory clocks, setup | 800 and 600 MHz | +86.4 ps (`mema_clk`, `ddr6400`) and +291.3 ps (`memb_clk`, `ddr4800`) | `signoff-2` |
+| ring and scan clocks, setup | 250 and 100 MHz | +1,692.5 ps and +683.6 ps | `signoff-2` |
+| hold, functional modes | at least 0 at SS and FF | +4.0 ps worst (FF) | `signoff-2` |
+| hold, shift | at least 0 at SS and FF | -26.4 ps (FF) at 3 scan-chain heads from `scan_in`; 145 port paths into scan flops' D pins (`req_hdr`, `flit_ready` and others); outputs -30.0 ps (FF) at the ring outputs, `rate_sel` and `scan_out[15]` | `signoff-2` |
+| clock skew per tree, every mode | at most 80 ps | 101.8 ps, channel 1 tree, `ddr4800`, slow; the other trees 70.0 ps or less | `make check_clock_tree`, `route-2` |
+| insertion | 350 ps core, 380 ps memory | 337.5 ps core, 366.0 ps memory (slow, late, with derates) | same |
+| DFI insertion match between rates | at most 25 ps | 11.9 ps | same |
+| Gray pointer arrival spread | at most 800 ps | 96.7 ps | `make check_gray_skew`, `route-2` |
+| slew, capacitance | Liberty's limits; clock pins at most 60 ps at TT | Liberty's limits met; clock-pin slew 171.55 ps on 30 pins of one core leaf | `signoff-2` |
+| static IR drop | at most 2.5% per rail | 3.19% VDD at a register file at (166.9, 70.2); 2.59% in `route-1` before the via stacks were shortened for DRC | `signoff-2` |
+| DRC | no class beyond a stock block's | none beyond a stock block's in the sampled windows | `signoff-2` |
+| RTL against netlist | every register matched | 40 of 14,900 registers differ, all through the 20 bits of the receive ports' `tag_head_q`, which synthesis merged | `signoff-2` |
+| global-route overflow | none | none; M6 at 24.4% | `route-2` |
+| detailed-route violations | none | 0 after 8 iterations | `route-2` |
+| die outline | 3:2 at 56% of the first synthesis | 206.55 by 137.70 um, 28,441.9 um2 | `make check_area`, `route-2` |
+| utilization | at most 70% (routing) | 62.4% of the core, cells and macros, fill left out | same |
+| SLVT share | at most 25% of cells | 6.6% | `make check_vt`, `route-2` |
+| scan shift | 16 chains, each bit out after exactly its chain's length | passed on the routed netlist, chains of 346 to 1,032 flops | `make scan`, `route-2` |
+| control outputs after reset, four-state | none unknown | none unknown | `make xcheck`, in CI |
+| rate-switch simulation | 200 switches under traffic, no phase under 625 ps, every line once and intact | 202 switches, 24,240 lines, shortest phase 625 ps at both muxes | `make rate_switch` on the frozen RTL, `tests/rate_switch/results.txt` |
+| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all 15 written and checked on `route-1`; not yet on `route-2` | `make views` |
 
-Sign-off passed for lock, placement, size, structure, grid, design, equivalence, LVS, crossings, parasitics, corners, macros, coverage, bench, power, routing, gate-level simulation, mutants, clocks, constrained, SDC and goals (`runs/signoff-1.rst`).
+In `signoff-2` lock, placement, size, structure, grid, design, equivalence, LVS, crossings, parasitics, corners, macros, coverage, bench, power, routing, gate-level simulation, mutants, constrained, SDC and goals passed, and DRC, electrical and exceptions found nothing failing (`runs/signoff-2.rst`). That run has not been repeated with the pending rows removed.
 
 The design was sized at its first synthesis: 72,641 cells against the plan's estimate of 48,000, with `DECODE_LANES` = 2, because one lane cannot reach the sustained return (`doc/specification.rst`, Size).
 
@@ -51,7 +51,9 @@ The design was sized at its first synthesis: 72,641 cells against the plan's est
 
 - The crossings check does not see the four mux-state synchronizer crossings from the clock muxes' enables to the ring node: the mode SDCs' case analysis on the merge cells' enables makes those nets constant. They are covered only by the rate-switch simulation.
 - The register files have a typical-only timing view, so every figure that depends on a macro pin, and the power and IR drop of the macros, are estimates.
-- In the shift mode every port is timed against the mean arrival of `scan_clk` over all registers, about 150 to 200 ps later than the ring tree; this is what makes the ring outputs and the ring chain's scan output miss hold in shift.
+- In the shift mode every port is timed against the mean arrival of `scan_clk` over all registers, about 150 to 200 ps later than the ring tree; this is what makes the ring outputs and the ring chain's scan output miss hold in shift. Port paths into scan flops' D pins keep their hold checks in shift although the shift does not observe those pins.
+- The shift-mode hold ECO (`flow/eco.tcl`, `make eco`) has not completed on any database: on `route-2` its detailed routing stopped at DRT-1231.
+- Channel 1's clock tree spread from 58.2 ps of skew in `route-1` to 101.8 ps in `route-2` on a new placement, and the cause was not diagnosed.
 - Placement runs up to `place-4` were repaired against a blanket 640 ps bound on every memory-clock path, which the scan swap used to leave in the flow's SDC (`doc/constraints.rst`).
 
 ## Documents
