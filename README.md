@@ -77,4 +77,4 @@ The project needs the tools installed on the build machine: the `signoff` comman
 | `make rate_switch`, `make xcheck`, `make model` | the 200-switch simulation, the four-state check, the Murphi models of the slot protocol |
 | `make timing`, `make congestion`, `make ir`, `make picture` | reports on a stage's database |
 
-`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `.ci/run` passed on a clean checkout of `114285b` in 39 minutes with 6 threads, most of it in placement and the early sign-off run; the whole flow to GDS took about 115 minutes on 8 threads in `route-1`, 70 of them in detailed routing.
+`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `.ci/run` passed on clean checkouts of `114285b` (39 minutes, 6 threads) and `0363f34` (20 minutes, 8 threads), most of it in placement and the early sign-off run; the whole flow to GDS took about 115 minutes on 8 threads in `route-1`, 70 of them in detailed routing.
