@@ -118,9 +118,16 @@ module rra_rx (
     logic [4:0] tag_read_next;
     logic [4:0] tag_head_q;
 
-    always_ff @(posedge clk) begin
-        if (tag_valid_q) begin
-            tag_entries_q[tag_write_pointer_q] <= tag_slot_q;
+    // One register per entry, written where the write pointer points. Written as one array with an
+    // indexed write, synthesis took the fifo for a memory with a registered read port: it moved the head
+    // register to the address side, where it merged with the read pointer, so that the head lost its name
+    // in the netlist (40 registers unmatched in the RTL comparison of route-2) and the 32-to-1 read moved
+    // onto the half-cycle path into the landing write address.
+    for (genvar entry = 0; entry < 32; entry++) begin : g_tag_entry
+        always_ff @(posedge clk) begin
+            if (tag_valid_q && tag_write_pointer_q == 5'(entry)) begin
+                tag_entries_q[entry] <= tag_slot_q;
+            end
         end
     end
 
