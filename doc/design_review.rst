@@ -103,6 +103,11 @@ Second review
      - serious
      - Three unreset stages, one more than the synchronizer, and credits and ring packets idle while their reset is asserted.
      - ``core_reset``, ``ring_reset``
+   * - R2-5
+     - A MemRd is taken while its subchannel's free list is empty and waits for a slot when an ``INTERLEAVE`` write starts the drain. Had its subchannel been decoded when it was taken, the drain, which waits only for slots, would apply the new interleave and the header would then read a location that belongs to another host address under it.
+     - serious
+     - None needed. The subchannel is decoded from the held line address when the slot is allocated, and the drain allocates no slot, so the waiting header is decoded under the new interleave and read from the subchannel that it gives. The interface states this rule.
+     - ``config`` with every slot of one subchannel held by the scheduler and one header waiting, across a change in each direction. It passes, and it fails on a copy of the request unit that decodes the subchannel when the header is taken.
 
 Specification findings
 ----------------------

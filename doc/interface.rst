@@ -124,7 +124,7 @@ MemRd header
    * - ``[95:66]``
      - reserved, ignored by the block
 
-The transaction layer sends only MemRd requests to this block, so the opcode is not carried. A header is taken at a rising edge of ``core_clk`` where ``req_valid`` and ``req_ready`` are both high. ``req_ready`` comes from a register and does not depend on ``req_valid`` or on the header. The block holds two headers, so it can take one in every cycle while slots are free. The subchannel is decoded with the configuration in force when the slot is allocated.
+The transaction layer sends only MemRd requests to this block, so the opcode is not carried. A header is taken at a rising edge of ``core_clk`` where ``req_valid`` and ``req_ready`` are both high. ``req_ready`` comes from a register and does not depend on ``req_valid`` or on the header. The block holds two headers, so it can take one in every cycle while slots are free.
 
 Interleave
 ----------
@@ -339,6 +339,8 @@ A rate switch runs in this order:
 4. The drain is released.
 
 A configuration change drains the core in the same way, applies the written ``INTERLEAVE`` value, and releases the drain. A write to ``RATE`` or ``INTERLEAVE`` while a sequence is running is kept and acted on when the running sequence ends. Each clock mux output keeps every high and low phase at least as long as half the period of the faster source (625 ps).
+
+A header is decoded with the configuration in force when its slot is allocated, not when it is taken. The drain allocates no slot, so a header that the block holds without a slot when a change begins (its subchannel's free list is empty, or it waits behind such a header) is decoded under the new value once the drain is released, and its line is read from the subchannel that the new value gives. Every hand-off therefore carries the subchannel of the configuration in force at the hand-off.
 
 Resets
 ------

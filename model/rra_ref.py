@@ -328,13 +328,19 @@ class Outcome:
         return self.node.poisoned
 
 
-def run(requests, bursts, node=None):
+def run(requests, bursts, node=None, changes=None):
+    # changes maps a request's index to an INTERLEAVE value that comes into force before that request's slot is
+    # allocated. A header has no subchannel until then, so one taken before the write is decoded under the new value.
     node = node or RegisterNode()
+    changes = changes or {}
     responses = []
     flits = []
     subchannels = []
     beat_results = []
-    for request, beats in zip(requests, bursts, strict=True):
+    for index, (request, beats) in enumerate(zip(requests, bursts, strict=True)):
+        if index in changes:
+            node.write(REG_INTERLEAVE, changes[index])
+            node.settle()
         response, results = decode_line(request, beats)
         node.count(corrected=response.corrected_beats, poisoned=response.poison)
         responses.append(response)

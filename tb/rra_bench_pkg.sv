@@ -28,6 +28,7 @@ package rra_bench_pkg;
     logic [3:0] ldid;
     logic [45:0] addr;
     int ref_index;
+    bit from_memory;
     int plan;
     int plan_beat;
     int plan_position;
@@ -291,6 +292,20 @@ package rra_bench_pkg;
     return line;
   endfunction
 
+  // memory contents, one line for each line address in each subchannel
+
+  function automatic logic [31:0] memory_word(int sub, logic [45:0] line, int beat);
+    return 32'(mix64(64'({line, 2'(sub), 4'(beat)})) >> 32);
+  endfunction
+
+  function automatic logic [511:0] memory_line(int sub, logic [45:0] line);
+    logic [511:0] data;
+    for (int b = 0; b < 16; b++) begin
+      data[32 * b +: 32] = memory_word(sub, line, b);
+    end
+    return data;
+  endfunction
+
   // scoreboard
 
   request_t requests[$];
@@ -338,6 +353,7 @@ package rra_bench_pkg;
     request.ldid = '0;
     request.addr = '0;
     request.ref_index = -1;
+    request.from_memory = 1'b0;
     request.plan = PLAN_NONE;
     request.plan_beat = -1;
     request.plan_position = -1;
@@ -532,6 +548,10 @@ package rra_bench_pkg;
     if (requests[id].ref_index >= 0) begin
       for (int b = 0; b < 16; b++) begin
         beats[40 * b +: 40] = reference_beats[16 * requests[id].ref_index + b];
+      end
+    end else if (requests[id].from_memory) begin
+      for (int b = 0; b < 16; b++) begin
+        beats[40 * b +: 40] = rs_encode(memory_word(requests[id].sub, requests[id].addr, b));
       end
     end else begin
       for (int b = 0; b < 16; b++) begin

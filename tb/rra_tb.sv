@@ -1930,6 +1930,111 @@ module rra_tb;
     end
   endtask
 
+  function automatic int request_by_tag(logic [15:0] tag);
+    for (int i = requests.size() - 1; i >= 0; i--) begin
+      if (requests[i].tag == tag) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a header taken before the change and still waiting for a slot is decoded under the new configuration
+  task automatic change_with_header_waiting(input logic [6:0] value);
+    request_t request;
+    logic [15:0] tags[$];
+    logic [45:0] addr;
+    logic [31:0] status;
+    logic [1:0] expected_sub;
+    int sub;
+    int id;
+    int waiting;
+    int answered;
+    int lost;
+    int cycles;
+    string what;
+    what = $sformatf("change to %h with a header waiting", value);
+    wait_quiet(30000.0, what);
+    answered = answered_total;
+    lost = lost_total;
+
+    // a line whose subchannel moves under the new value
+    do begin
+      addr = address_for(-1, interleave_now);
+      sub = int'(interleave_sub(addr, interleave_now));
+    end while (interleave_sub(addr, value) == 2'(sub));
+
+    // every slot of the subchannel held by the scheduler
+    u_scheduler.hold_issue = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      request = new_request(sub, PLAN_NONE);
+      request.from_memory = 1'b1;
+      tags.push_back(request.tag);
+      u_link.pending.push_back(request);
+    end
+    cycles = 0;
+    while (!(u_link.idle() && u_scheduler.held(sub) == 32) && cycles < 2000) begin
+      core_cycles(4);
+      cycles += 4;
+    end
+    if (u_scheduler.held(sub) != 32) begin
+      fail($sformatf("%s: the scheduler holds %0d reads of sub %0d, not 32", what, u_scheduler.held(sub), sub));
+    end
+
+    // one more header, taken with the free list empty
+    request = make_request(addr, fresh_tag(), 4'(below(16)), PLAN_NONE);
+    request.from_memory = 1'b1;
+    tags.push_back(request.tag);
+    u_link.pending.push_back(request);
+    cycles = 0;
+    while (!u_link.idle() && cycles < 200) begin
+      core_cycles(1);
+      cycles++;
+    end
+    core_cycles(16);
+    waiting = request_by_tag(request.tag);
+    if (waiting < 0 || requests[waiting].state != STATE_ACCEPTED) begin
+      fail($sformatf("%s: the header for address %h was not taken or did not wait for a slot", what, addr));
+    end
+
+    write_interleave(value);
+    read_register(REG_STATUS, status);
+    if (!status[3] || status[4] || req_ready) begin
+      fail($sformatf("%s: STATUS %h, req_ready %b while the scheduler holds every slot of sub %0d", what, status,
+                     req_ready, sub));
+    end
+    if (waiting >= 0 && requests[waiting].state != STATE_ACCEPTED) begin
+      fail($sformatf("%s: the waiting header was given a slot while the scheduler holds every slot", what));
+    end
+    u_scheduler.hold_issue = 1'b0;
+    wait_interleave(value, what);
+    interleave_now = value;
+    interleave_coming.delete();
+    wait_quiet(30000.0, what);
+
+    // each line once, from its own subchannel
+    foreach (tags[i]) begin
+      id = request_by_tag(tags[i]);
+      expected_sub = (id == waiting) ? interleave_sub(addr, value) : 2'(sub);
+      if (id < 0 || requests[id].state != STATE_ANSWERED || requests[id].answered_by_reset) begin
+        fail($sformatf("%s: tag %h not answered with its data", what, tags[i]));
+      end else if (requests[id].sub != int'(expected_sub)) begin
+        fail($sformatf("%s: tag %h address %h read from sub %0d, its line is in sub %0d", what, tags[i],
+                       requests[id].addr, requests[id].sub, expected_sub));
+      end else if (requests[id].expected_data != memory_line(int'(expected_sub), requests[id].addr)) begin
+        fail($sformatf("%s: tag %h answered with data of another line", what, tags[i]));
+      end
+    end
+    if (answered_total - answered != tags.size() || lost_total != lost) begin
+      fail($sformatf("%s: %0d of %0d requests answered, %0d lost", what, answered_total - answered, tags.size(),
+                     lost_total - lost));
+    end
+    if (waiting >= 0) begin
+      note($sformatf("%s: sub %0d full, the waiting header for %h read from sub %0d", what, sub, addr,
+                     requests[waiting].sub));
+    end
+  endtask
+
   task automatic run_config();
     logic [6:0] settings[7];
     logic [31:0] value;
@@ -2004,6 +2109,10 @@ module rra_tb;
       send(200, -1, PLAN_NONE);
       wait_quiet(30000.0, "after the change written during a switch");
     end
+
+    // a header waiting on an empty free list, moved in both directions
+    change_with_header_waiting(7'h49);
+    change_with_header_waiting(7'h0e);
   endtask
 
   task automatic run_rate();

@@ -245,6 +245,25 @@ def test_counters_saturate():
     assert node.read(0x05) == 0xFFFFFFFF
 
 
+def test_change_decodes_a_waiting_header_again():
+    old = 0x0E
+    new = 0x49
+    address = next(line for line in range(64) if ref.subchannel(line, old) != ref.subchannel(line, new))
+    requests = [ref.Request(tag, 0, address) for tag in range(3)]
+    bursts = [[ref.encode(0x1000 * tag + beat) for beat in range(16)] for tag in range(3)]
+    node = ref.RegisterNode(interleave=old)
+
+    # the write is answered with the value still in force
+    assert node.serve(packet(2, 5, 0x02, new)) == packet(3, 5, 0x02, old)
+    assert node.read(0x03) & 0x8 == 0x8
+
+    # the first header had its slot before the change, the other two were still waiting
+    outcome = ref.run(requests, bursts, node, changes={1: new})
+    assert outcome.subchannels == [ref.subchannel(address, old)] + [ref.subchannel(address, new)] * 2
+    assert [response.tag for response in outcome.responses] == [0, 1, 2]
+    assert node.read(0x02) == new and node.read(0x03) & 0x8 == 0
+
+
 def read_hex(path):
     lines = path.read_text().splitlines()
     assert lines[0].startswith("// generated")
