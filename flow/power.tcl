@@ -25,10 +25,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# register files: M5 straps over each macro take its M4 stripes, and since a macro draws 2.6 mA they
-# reach the mesh directly as well as through the core's M6
+# Register files draw about 10 mA each at sign-off's workload. Over each macro, M5 straps take its M4
+# stripes, M6 and M7 straps form a mesh above them, and the M7 straps meet the core's M8 straps with
+# full via arrays. Stacked vias straight from M5 to M8 are capped at four cuts by the M6 width limit,
+# and six such stacks a macro dropped 22 mV in route-2.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
+# cut pitches that keep V6 and V7 at their 45 nm spacing
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch {0.08 0.08}
