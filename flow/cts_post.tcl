@@ -1,5 +1,148 @@
-# register-file clock pins: the leaf buffers of each tree
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Channel trees: the delay buffers that latency balancing put inside them come out again. It pads the
+# trees from placement estimates, and in route-2 it put 31 into channel 1's tree, which moved some
+# sinks two levels later and left a few others alone on their leaf buffers, 101.8 ps of skew. The
+# buffers ahead of the select synchronizers on the raw memory clocks stay.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {![string match *u_cq.write_clk* [$input getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+}
+puts "delay buffers taken out of the channel trees: $removed"
+
+# Channel trees: each branch buffer goes to the centre of its loads, the deepest level first. The tree
+# builder left some 25 to 40 um away from them beside the register files.
+set branches {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_([0-9]+)_.*u_cq\.write_clk} [$inst getName] -> level] && $level > 0
+        && ![string match clkbuf_leaf* [$inst getName]]} {
+        lappend branches [list $level $inst]
+    }
+}
+foreach entry [lsort -integer -decreasing -index 0 $branches] {
+    set inst [lindex $entry 1]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    if {abs($x - $old_x) + abs($y - $old_y) > 10 * $micron} {
+        $inst setLocation $x $y
+        puts "[$inst getName] moved by [format %.1f [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($micron)}]] um to the centre of its loads"
+    }
+}
+
+# Lower-tier register-file pairs block M1 to M4 over 17 um by 28 um. A leaf with sinks on both sides
+# of one was routed round its end: in route-2 one core leaf ran 127 um on M2 to M4 and its clock pins
+# saw 171.55 ps of slew at TT. The sinks on the far side from the leaf buffer get a buffer of their
+# own, fed from the net ahead of that leaf buffer.
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set walls {}
+foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box left bottom right top
+    set merged 0
+    for {set index 0} {$index < [llength $walls]} {incr index} {
+        lassign [lindex $walls $index] wall_left wall_bottom wall_right wall_top
+        if {$bottom == $wall_bottom && $top == $wall_top && $left - $wall_right < $micron} {
+            lset walls $index [list $wall_left $wall_bottom $right $wall_top]
+            set merged 1
+            break
+        }
+    }
+    if {!$merged} {
+        lappend walls $box
+    }
+}
+set pairs {}
+foreach wall $walls {
+    if {[lindex $wall 2] - [lindex $wall 0] > 12 * $micron} {
+        lappend pairs $wall
+    }
+}
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set split_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach pair $pairs {
+        lassign $pair left bottom right top
+        set west {}
+        set east {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {$y < $bottom || $y > $top} continue
+            if {$x < $left} {
+                lappend west $iterm
+            } elseif {$x > $right} {
+                lappend east $iterm
+            }
+        }
+        if {![llength $west] || ![llength $east]} continue
+        set far [expr {$driver_x < ($left + $right) / 2 ? $east : $west}]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $far]
+        set feed [[[$driver getInst] findITerm A] getNet]
+        set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_index]
+        set output [odb::dbNet_create $block clknet_split_$split_index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        puts "[$net getName]: $count sinks beyond a register-file pair moved to clkbuf_split_$split_index"
+        incr split_index
+        break
+    }
+}
+
+# register-file clock pins: the leaf buffers of each tree
 set leaf_drivers [dict create]
 dict for {net_name flops} $::clock_net_flops {
     set drivers {}
@@ -17,6 +160,54 @@ dict for {net_name flops} $::clock_net_flops {
 # Each pin gets a buffer of its own, fed from the net ahead of that leaf buffer, so that it sees
 # about the same insertion delay and a sharp edge. The pin takes 25 fF, so the buffer is the largest.
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+
+# The buffer stands on the core's nearest M5 supply strap rather than at the pin. Macro halos cut the
+# straps, and at the end of a row beside a macro these buffers drew their current over up to 5 um of
+# M1 and M2 rail (17.9 mV of static drop in route-2, the worst point once the macros' own grid was
+# mended).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - 2 * $micron}] [expr {[$box xMax] + 2 * $micron}] [$box yMin] [$box yMax]]
+    }
+}
+set core_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        set over_macro 0
+        foreach macro_box $macro_boxes {
+            lassign $macro_box left right bottom top
+            if {$center > $left && $center < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+                set over_macro 1
+            }
+        }
+        if {!$over_macro} {
+            lappend core_straps [list $center [$box yMin] [$box yMax]]
+        }
+    }
+}
+proc nearest_strap {x y} {
+    upvar core_straps core_straps
+    set best ""
+    set best_distance inf
+    foreach strap $core_straps {
+        lassign $strap center bottom top
+        if {$y < $bottom || $y > $top} continue
+        set distance [expr {abs($center - $x)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $center
+        }
+    }
+    if {$best eq ""} {
+        error "no core M5 strap crosses y = $y"
+    }
+    return $best
+}
+set buffer_width [$buffer_master getWidth]
 set index 0
 foreach entry $::macro_clock_pins {
     lassign $entry macro pin net_name
@@ -45,7 +236,7 @@ foreach entry $::macro_clock_pins {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
     $iterm connect $output
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setLocation [expr {[nearest_strap $pin_x $pin_y] - $buffer_width / 2}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
     puts "$macro/$pin fed by [$buffer getName] from [$feed getName]"
     incr index
@@ -75,3 +266,8 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# functional slack for the check after the shift-mode hold repair
+set record [open $::env(REPORTS_DIR)/cts_functional_slack.txt w]
+puts $record [format "%.3f %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $record
