@@ -13,6 +13,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # few picoseconds at the fast corner, so a larger hold margin buffers many chain links.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Shift-mode hold repair after the tree (flow/shift_hold.tcl). Functional hold repaired with 10 ps came
+# out of routing at +4.0 ps, and the shift repair keeps the same margin. With 15 ps it padded 3,533
+# chain links that the functional repair had left between 10 and 15 ps.
+export SHIFT_HOLD_MARGIN = 10
+export SHIFT_PORT_HOLD_MARGIN = 10
 
 # larger leaf clusters than the tool's default take one buffer level out of the core tree
 export CTS_CLUSTER_SIZE = 30

@@ -1,12 +1,7 @@
-# ECO on the routed, filled database: hold repair in the shift mode, which the flow's SDC can't see.
-#
-# The flow times the scan ports and the ring outputs against each functional clock's own registers,
-# but in shift every root passes scan_clk and the shift SDC times all ports against the mean arrival
-# of scan_clk over every register. The ring tree is 150 to 200 ps earlier than that mean, so its outputs
-# and the scan output of its chain change too early, and scan inputs into chain heads on the late core
-# tree change too early for them (run route-1). This session reads the routed database with its
-# extracted parasitics and the shift SDC, repairs hold, places the new buffers while every other cell
-# stays where it is, and routes the nets that changed.
+# Shift-mode hold ECO on the routed, filled database with its extracted parasitics. The tree stage
+# repairs shift hold on placement estimates (flow/shift_hold.tcl), and this session mends what routing
+# left. New buffers are placed while every other cell stays where it is, and only the changed nets and
+# those of the new cells' neighbours are routed again.
 #
 # Reads RESULTS_DIR/6_final.odb and 6_final.spef, writes RESULTS_DIR/6_1_fill.odb and 6_1_fill.sdc,
 # from which the flow's final report and GDS are made again.
@@ -60,25 +55,62 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the nets of new or moved cells lose their wires and are routed again
-set changed [dict create]
+# The nets of new or moved cells, and of the cells that abut them, lose their wires and are routed
+# again. A neighbour's pins can lose their access points to a new cell, which stops detailed routing
+# with DRT-1231 on a net that was not touched (route-2).
 set added 0
+set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set moved 0
     if {![dict exists $before $name]} {
         incr added
-        set moved 1
+        lappend touched $inst
     } elseif {[dict get $before $name] ne [$inst getLocation]} {
-        set moved 1
+        lappend touched $inst
     }
-    if {!$moved} continue
+}
+if {!$added} {
+    puts "ECO: no hold repair needed, database unchanged"
+    exit
+}
+
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    dict lappend rows [expr {[[$inst getBBox] yMin] / $row_height}] $inst
+}
+set neighbours {}
+set margin [expr {[$block getDbUnitsPerMicron] / 10}]
+foreach inst $touched {
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] - $margin}]
+    set x_max [expr {[$box xMax] + $margin}]
+    for {set row [expr {[$box yMin] / $row_height - 1}]} {$row * $row_height < [$box yMax]} {incr row} {
+        if {![dict exists $rows $row]} continue
+        foreach other [dict get $rows $row] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] >= $x_min && [$other_box xMin] <= $x_max
+                && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+                lappend neighbours $other
+            }
+        }
+    }
+}
+set neighbours [lsort -unique $neighbours]
+
+set changed [dict create]
+proc add_nets {inst} {
+    upvar changed changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set changed [$net getName] $net
         }
     }
+}
+foreach inst [concat $touched $neighbours] {
+    add_nets $inst
 }
 dict for {name net} $changed {
     set wire [$net getWire]
@@ -87,16 +119,42 @@ dict for {name net} $changed {
     }
 }
 set added_masters [dict create]
-foreach inst [$block getInsts] {
+foreach inst $touched {
     if {![dict exists $before [$inst getName]]} {
         dict incr added_masters [[$inst getMaster] getName]
     }
 }
-puts "ECO: $added cells added ($added_masters), [dict size $changed] nets to route again"
+puts "ECO: $added cells added ($added_masters), [llength $neighbours] neighbours, [dict size $changed] nets to route again"
 
 global_route -end_incremental
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# A pin that still has no access point names its net, whose wires go too, and routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+    set output ""
+    if {![catch {tee -variable output {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1}} message]} {
+        break
+    }
+    if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+        error "ECO: detailed routing failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "ECO: DRT-1231 names $inst_name, which is not in the database"
+    }
+    puts "ECO: DRT-1231 at $inst_name/$pin_name, its cell's nets are routed again"
+    set changed [dict create]
+    add_nets $inst
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
 }

@@ -44,7 +44,18 @@ place: floorplan
 		$(ORFS) do-place
 
 cts: place
-	$(STAGE) cts place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl -- $(ORFS) do-cts
+	$(STAGE) cts place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl flow/setup_check.tcl \
+		constraints/rra_shift.sdc -- $(MAKE) --no-print-directory cts_steps
+
+# the tree with the functional repair, then the shift-mode hold repair and the functional setup check
+.PHONY: cts_steps
+cts_steps:
+	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+		SHIFT_HOLD_INPUT=4_1_cts.odb SHIFT_HOLD_PORTS_TO_D=0
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold_ports \
+		SHIFT_HOLD_INPUT=4_cts.odb SHIFT_HOLD_PORTS_TO_D=1
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_check.tcl RUN_LOG_NAME_STEM=4_4_setup_check
 
 grt: cts
 	$(STAGE) grt cts flow/route.mk -- $(ORFS) do-5_1_grt
@@ -53,14 +64,14 @@ route: grt
 	$(STAGE) route grt -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
-	$(STAGE) final route flow/layer_rc.tcl -- $(ORFS) do-finish do-gds
+	$(STAGE) final route flow/layer_rc.tcl flow/eco.tcl constraints/rra_shift.sdc -- $(MAKE) --no-print-directory final_steps
 
-# Shift-mode hold ECO on the final database (flow/eco.tcl), then the final report and GDS of its result.
-# Not part of the final stage yet: on route-2 its detailed routing stopped at DRT-1231, a pin without an
-# access point on a net that it had not touched.
+# Fill and a first extraction, the shift-mode hold ECO on that routed database (flow/eco.tcl), then
+# the final report and GDS of its result.
 ECO_HOLD_MARGIN ?= 10
-.PHONY: eco
-eco: final
+.PHONY: final_steps
+final_steps:
+	$(ORFS) do-finish
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ORFS) do-6_report do-gds
 
