@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG = signoff/rra.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: ref model xcheck scan rate_switch bench mutants
+.PHONY: ref model xcheck scan rate_switch rate_switch_netlist bench mutants
 
 ref:
 	python3 -m pytest -q -p no:cacheprovider tests/test_ref.py
@@ -18,6 +18,12 @@ scan: final
 
 rate_switch:
 	tests/rate_switch/run.sh
+
+# the same 200 switches on a routed netlist with the cells' functions from Liberty
+RATE_SWITCH_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+RATE_SWITCH_RUN ?= $(shell git describe --always --dirty)
+rate_switch_netlist:
+	tests/rate_switch/run_netlist.sh $(RATE_SWITCH_DATABASE) $(RATE_SWITCH_RUN)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-bench
@@ -47,7 +53,7 @@ SIGNOFF_RUN_CORES ?= 8
 SIGNOFF_OWN = check_floorplan check_floorplan_bad_input \
 	check_clock_tree check_clock_tree_bad_input check_gray_skew check_gray_skew_bad_input \
 	check_area check_area_bad_input check_vt check_vt_bad_input scan scan_function scan_function_bad_input \
-	xcheck rate_switch views views_check_bad_input
+	xcheck rate_switch rate_switch_netlist views views_check_bad_input
 
 .PHONY: signoff
 signoff: final

@@ -16,8 +16,14 @@ module rra_switch_tb;
   bit measuring = 1'b0;
   int switches = 0;
 
+`ifdef RRA_NETLIST
+  // the flat netlist keeps the name of each mux's last cell, whose output is the mux output
+  assign mux_clock[0] = u_bench.dut.\u_clock_mux0.u_scan.u_cell .Y;
+  assign mux_clock[1] = u_bench.dut.\u_clock_mux1.u_scan.u_cell .Y;
+`else
   assign mux_clock[0] = u_bench.dut.u_clock_mux0.clk_out;
   assign mux_clock[1] = u_bench.dut.u_clock_mux1.clk_out;
+`endif
 
   // the muxes start from an undefined leg state, so phases count from the end of power-up
   initial begin
