@@ -56,14 +56,14 @@ Clocks and modes
      - 100
      - ``shift``
 
-Hold uncertainty is 10 ps on every clock. Both memory clocks exist in both functional modes, because the mux select synchronizers sit on the raw source clocks. The mode picks the rate by case analysis on the enable inputs of the merge cells (``u_clock_mux0/u_merge/u_cell`` and ``u_clock_mux1/u_merge/u_cell``, pins ``A2`` and ``B2``), and ``scan_mode`` is held at 0. In ``shift`` both ``scan_mode`` and ``scan_en`` are held at 1, so every root passes ``scan_clk``.
+Hold uncertainty is 10 ps on every clock. Both memory clocks exist in both functional modes, because the mux select synchronizers sit on the raw source clocks. The mode picks the rate by case analysis on the enable inputs of the merge cells (``u_clock_mux0/u_merge/u_cell`` and ``u_clock_mux1/u_merge/u_cell``, pins ``A2`` and ``B2``), and ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0. In ``shift`` both ``scan_mode`` and ``scan_en`` are held at 1, so every root passes ``scan_clk``.
 
 Derating is 5% early and late on cells and nets. The register files have a typical Liberty view only, so their cell delays take 10%.
 
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the registers (``at_mean_arrival``), as the specification requires, and every port has a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+Every budget counts from the mean clock arrival at the registers (``at_mean_arrival``), as the specification requires, and every port has a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load. A budget is the time taken outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -81,12 +81,12 @@ Every budget counts from the mean clock arrival at the registers (``at_mean_arri
      - 356 / 0
      - 356 / 0
    * - ``dfi*_rddata*``
-     - selected memory clock
-     - 40% of the period (500 or 667) / 30
+     - ``mema_clk`` in ``ddr6400``, ``memb_clk`` in ``ddr4800``
+     - 40% of the period, rounded up (500 or 667) / 30
      -
    * - ``dfi*_rdtag*``
-     - selected memory clock
-     - 45% of the period (563 or 750) / 0
+     - ``mema_clk`` in ``ddr6400``, ``memb_clk`` in ``ddr4800``
+     - 45% of the period, rounded up (563 or 751) / 0
      -
    * - ``ring_*``
      - ``ring_clk``
@@ -97,7 +97,7 @@ Every budget counts from the mean clock arrival at the registers (``at_mean_arri
      - 4,000 / 0
      - 4,000 / 0
 
-The scheduler hand-off has no budget of its own in the requirements and takes the flit output's 356 ps. The ready outputs take the budget of their interface.
+The scheduler hand-off has no budget of its own in the requirements and takes the flit output's 356 ps. The ready outputs take the budget of their interface. In the functional modes the resets, ``rate_ack``, ``rate_sel`` and ``scan_out`` are bounded as asynchronous ports (below), and the other scan ports are held at 0. In ``shift`` the clock ports, ``scan_mode`` and ``scan_en`` take no budget.
 
 Crossings and asynchronous inputs
 ---------------------------------
@@ -129,24 +129,34 @@ Each crossing between asynchronous clocks is bounded by ``set_max_delay -ignore_
    * - ``core_rst_n``, ``mem_rst_n``, ``ring_rst_n``, ``rate_ack``
      - 800
      - asynchronous inputs into synchronizers
+   * - ``rate_sel``
+     - 800
+     - a level that the memory clock generator synchronizes
+   * - ``scan_out`` in the functional modes
+     - 800
+     - the chain ends, which only shifting reads
 
 800 ps is the longest ``set_max_delay`` that the specification allows.
+
+Shift mode
+----------
+
+In ``shift`` every port is timed against the mean arrival of ``scan_clk`` over all registers. The core tree holds most of the registers and sets that mean. The ring tree reaches its registers 150 to 200 ps earlier (200.9 ps against 412.1 ps on the core tree, late at the slow corner in ``route-2``), so the ring outputs, ``rate_sel`` and ``scan_out[15]``, which its flops launch, change too early for an output hold of 0. Scan inputs into chain heads whose clock arrives after the mean are too early for the hold of their SI pins. Both need hold delay. The flow's SDC cannot show these misses, because it times each chain and the ring ports against the functional clock of their own tree. The two shift-mode hold repairs of :doc:`specification`, Timing closure, therefore read the shift SDC. In ``signoff-2``, before those repairs were part of the flow, the shift mode missed output hold by 30.0 ps and SI hold by 26.4 ps at the fast corner.
 
 Scan flops' D pins in shift
 ---------------------------
 
-In ``shift`` the SDC drops the hold check into the D pin of every scan flop (``set_false_path -hold -to`` the D pins of the SDF cells). With ``scan_en`` held at 1 every scan flop takes its scan input, so the D pins are not observed: the kit's Liberty gives the D setup and hold checks only under ``!SE``, but the timer also keeps an unconditional default arc, and with it sees functional paths into those pins, DFI inputs into the receive ports and crossings between trees of different insertion, as hold misses (503 endpoints at the fast corner in ``route-1``). The exception lies inside one clock, ``scan_clk``, so it rests on a proof: ``make scan_function`` evaluates the next-state function of every scan cell in the kit's sequential Liberty files over all values of D, SE and SI, and shows that no scan flop's next state depends on D while SE is 1. ``make scan_function_bad_input`` shows the proof failing on a cell whose function was spoiled to depend on D. CI runs both. The SI pins, the scan ports and every other output keep their hold checks.
+With ``scan_en`` held at 1 every scan flop takes its scan input, so its D pin is not observed. The kit's Liberty gives the D setup and hold checks only under ``!SE``, but the timer also keeps an unconditional default arc, and with it sees paths into those pins as hold misses. In ``route-1`` 498 of the 503 hold misses of ``shift`` at the fast corner ended on D pins. The shift SDC therefore drops the hold checks of paths from registers into the D pins of the scan flops (``set_false_path -hold -from [all_registers]`` to the D pins of the SDF cells).
 
-Shift-mode hold ECO
--------------------
+The exception lies inside one clock, ``scan_clk``, so it rests on a proof. ``make scan_function`` evaluates the next-state function of every scan cell in the kit's sequential Liberty files over all values of D, SE and SI, and shows that no scan flop's next state depends on D while SE is 1. ``make scan_function_bad_input`` shows the proof failing on a cell whose function was spoiled to depend on D. CI runs both.
 
-The flow's SDC times each chain and the ring outputs against the functional clock of their own tree, while the shift SDC times every port against the mean arrival of ``scan_clk`` over all registers, which the core tree dominates. The ring tree reaches its registers 150 to 200 ps before that mean, so the ring outputs and the scan output of the ring's chain change too early for the shift mode's output hold, and a few scan inputs into chain heads on the late core tree too early for their SI pins. ``flow/eco.tcl`` (``make eco``) is to repair that after routing: it reads the routed database with its extracted parasitics and the shift SDC, inserts hold buffers with a 10 ps margin, places them while every other cell stays locked, and routes again only the nets that changed, before the final report and GDS are written again. For itself it also drops the hold checks of the port paths into the scan flops' D pins, so that it puts no delay cells on the functional inputs. On ``route-2`` it found the shift mode's hold at -34.8 ps, inserted 410 buffers and routed 816 nets again, but its detailed routing stopped at DRT-1231, a pin without an access point on a net that it had not touched, so it is not yet part of the final stage, and the shift mode's output and SI hold misses stand open.
+Paths from the ports into D pins keep their hold checks, because sign-off requires a hold check on every clocked port. In ``signoff-2`` 145 of them missed hold in ``shift`` (``req_hdr``, ``flit_ready``, ``crd_rtn_num``, ``sched_flush_done`` and ``req_valid``). They are fixed with delay by the shift-mode hold repair after the clock trees, whose cost in functional setup and hold is checked in the same stage. The SI pins, the scan ports and every output keep their hold checks too.
 
 Flow constraints
 ----------------
 
 The flow's SDC leaves the mux selects free and declares ``mema_clk`` and ``memb_clk`` physically exclusive, so that one tree behind each mux is built and repaired for both rates. The DFI inputs carry the budgets of both rates. ``scan_en`` is left free with a zero input delay, because the flow neither buffers nor repairs a net under case analysis, and the scan chain ends take every functional clock so that each chain is timed on its own clock as while shifting. The flow SDC is read again after the clock tree, as ``at_mean_arrival`` then adds each clock's reference pin.
 
-After the tree, the flow alone bounds the paths from ``scan_en`` by ``set_max_delay 4000 -ignore_clock_latency``: the enable is free in the flow only so that the shift paths get hold repair, it settles between shift and capture within a scan clock period, and every sign-off mode holds it constant by case analysis, so no sign-off path depends on this bound.
+After the tree, the flow alone bounds the paths from ``scan_en`` by ``set_max_delay 4000 -ignore_clock_latency``. The enable is free in the flow only so that the shift paths get hold repair, and it settles between shift and capture within a scan clock period. Every sign-off mode holds it constant by case analysis, so no sign-off path depends on this bound.
 
-The scan swap after the floorplan recreates every flop, and a recreated flop is no longer in the pin list of the Gray pointer bound. The swap therefore drops the memory-clock exceptions and reads the flow SDC again, so that the SDC carried through the stages holds the 640 ps bound on the scan twins' first synchronizer stages and not on every memory-clock path. Placement runs up to ``place-4`` were repaired against that blanket bound; their figures in ``runs/`` come from the mode SDCs and do not carry it.
+The scan swap after the floorplan recreates every flop, and a recreated flop is no longer in the pin list of the Gray pointer bound. The swap therefore drops the memory-clock exceptions and reads the flow SDC again, so that the SDC carried through the stages holds the 640 ps bound on the scan twins' first synchronizer stages and not on every memory-clock path. Placement runs up to ``place-4`` were repaired against that blanket bound, and their recorded figures come from the mode SDCs, which do not carry it.

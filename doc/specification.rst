@@ -213,9 +213,15 @@ Each channel clock mux is glitch-free. The select from the ring is synchronized 
 Clock trees
 ~~~~~~~~~~~
 
-One tree is built behind each root: ``u_core_clock_root`` for the core, each channel mux's scan leg for its channel, and ``u_ring_clock_root`` for the ring. The flow's SDC declares ``mema_clk`` and ``memb_clk`` physically exclusive and leaves the mux selects free, so the same buffers are built once and repaired for 800 MHz, 600 MHz and hold at the fast corner in both modes. In shift, ``scan_clk`` runs through every root and so through the same trees. Each root cell is moved to the centre of its registers before the tree is built, and each clock port gets a large input buffer that drives the wire to it. The register-file clock pins are taken off the clock nets while the tree is built and each then gets a buffer of its own, fed from the net ahead of the nearest leaf buffer of the registers that share its clock, so the macros hang on the register trees and not on a macro tree of their own.
+One tree is built behind each root: ``u_core_clock_root`` for the core, each channel mux's scan leg for its channel, and ``u_ring_clock_root`` for the ring. The flow's SDC declares ``mema_clk`` and ``memb_clk`` physically exclusive and leaves the mux selects free, so the same buffers are built once and repaired for 800 MHz, 600 MHz and hold at the fast corner in both modes. In shift, ``scan_clk`` runs through every root and so through the same trees. The trees are built as follows:
 
-The tree buffers, root cells and port and macro clock buffers are SLVT, where the plan had LVT. A tree trial with LVT buffers on an earlier placement, whose database was not kept, reported up to 382 ps of core insertion at the slow corner, over the 350 ps bound; the SLVT tree of ``route-1`` reports up to 326 ps, both nominal from the tree builder's report. The tree has a few hundred cells, so its share of the leakage and of the SLVT cell count stays small; the SLVT share is checked against its bound of 25% on the final database.
+* The tree builder uses one buffer, ``BUFx12`` in SLVT, with leaf clusters of at most 30 sinks and 80 um in diameter. Clusters larger than the tool's default take one buffer level out of the core tree. Clock wires are estimated on M5.
+* Each root cell is moved to the centre of its registers and takes SLVT, and each clock port's input buffer is a ``BUFx12`` in SLVT that drives the wire to it. The input buffer of ``scan_mode`` and its inverter, which drive the select of every root, are upsized to ``BUFx12f`` and ``INVx11``, because no repair sizes a net under case analysis.
+* The register-file clock pins are taken off the clock nets while the tree is built. Each pin then gets a ``BUFx24`` in SLVT of its own, fed from the net ahead of the nearest leaf buffer of the registers that share its clock, so the macros hang on the register trees at about their insertion and not on a macro tree of their own. The buffer stands on the nearest core M5 supply strap rather than at the pin, because the macro halos cut the straps and a buffer beside a macro would draw its current over up to 5 um of M1 and M2 rail.
+
+In ``route-2`` the trees had 587 ``BUFx12`` and 42 register-file clock buffers. Core insertion was 337.5 ps and channel insertion at most 366.0 ps, late at the slow corner with the derates.
+
+The plan had LVT tree buffers. A tree trial with LVT buffers on an earlier placement, whose database was not kept, reported up to 382 ps of core insertion at the slow corner, over the 350 ps bound, and the SLVT tree of ``route-1`` reported up to 326 ps, both nominal from the tree builder's report. The tree has a few hundred cells, so its share of the leakage and of the SLVT cell count stays small. The SLVT share is checked against its bound of 25% on the final database.
 
 Resets
 ------
@@ -259,7 +265,7 @@ Every crossing path is bounded by ``set_max_delay`` with ``-ignore_clock_latency
 Size
 ----
 
-The first synthesis of the complete RTL, flat at the slow corner, gave 72,641 cells and 9,977 um2 of cells, with 14,887 flops. The plan's estimate of about 48,000 instances is corrected to about 73,000 cells at synthesis and 75,000 placed instances.
+The first synthesis of the complete RTL, flat at the slow corner, gave 72,641 cells and 9,977 um2 of cells, with 14,887 flops. The plan's estimate of about 48,000 instances is corrected to about 73,000 cells at synthesis (73,268 in ``route-2``). With clock trees and hold buffers the routed database of ``route-2`` holds 77,012 standard cells, fill and taps left out.
 
 .. list-table::
    :header-rows: 1
@@ -299,12 +305,12 @@ The first synthesis of the complete RTL, flat at the slow corner, gave 72,641 ce
 
 The unit figures come from a synthesis that keeps the units apart and are within 1.5% of the flat netlist. The packer holds 44% of the cells, in its eight line buffers, the multiplexers that build header and data flits from them, and the CRC over 528 bits. ``DECODE_LANES`` = 1 would give about 67,900 cells, which is nearer the estimate, but it returns only 500 lines per thousand cycles, so the design keeps two lanes.
 
-With the macro outlines (4,963 um2) the instances take 14,939 um2. At 56% the core needs 26,677 um2, which as a 3:2 rectangle is 200.0 by 133.4 um. The core is 3,704 sites by 494 rows (200.016 by 133.38 um) and the die is 206.55 by 137.70 um.
+With the macro outlines (4,963 um2) the instances take 14,939 um2. At 56% the core needs 26,677 um2, which as a 3:2 rectangle is 200.0 by 133.4 um. The core is 3,704 sites by 494 rows, 200.016 by 133.38 um (26,678 um2), and the die is 206.55 by 137.70 um (28,441.9 um2).
 
 Floorplan
 ---------
 
-Data enters on the south edge and leaves on the north edge. The die is a 3:2 rectangle sized for 56% utilization at the first synthesis.
+Data enters on the south edge and leaves on the north edge. The die is a 3:2 rectangle sized for 56% utilization at the first synthesis, and the bands of the plan are stretched to the taller core.
 
 .. list-table::
    :header-rows: 1
@@ -314,21 +320,116 @@ Data enters on the south edge and leaves on the north edge. The die is a 3:2 rec
      - height
      - contents
    * - receive
-     - about 24 um
+     - 24 um
      - four receive ports in subchannel order, each in a column above its DFI pins
    * - landing
-     - about 60 um
-     - each subchannel's five macros in its own column, in two tiers, pin edges facing channels that carry the write bus up and the read bus north
+     - 58 um
+     - two tiers of 28 um, 2 um apart. The lower tier holds banks 0 to 2 of every subchannel, in six facing pairs across the core in subchannel order, and the upper tier holds banks 3 and 4 of each subchannel as one facing pair centred on its column. The pin edges face channels that carry the write bus up and the read bus north.
    * - core
-     - about 36 um
+     - 51 um
      - arbiter at the centre of the landing band's north side, the lanes above it, the packer under the flit pins, the request unit and the tag table at the north-west under their pins
 
-The ring node and both clock muxes stand at the west edge beside their pins. The macros block M1 to M4, so buses cross them on M5 to M7, and M6 is the only horizontal layer over the landing band. The read buses of the outer columns turn towards the central lanes in the core band. The power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh that carries the supply pins, and M7 carries no straps.
+The ring node and the clock muxes' synchronizers stand at the west edge beside their pins, and the clock root cells are moved to the centre of their registers (Clock trees). The macros block M1 to M4, so buses cross them on M5 to M7, and M6 is the only horizontal layer over the landing band. The read buses of the outer columns turn towards the central lanes in the core band. The pins are listed in :doc:`integration`, Pins.
+
+Power grid
+~~~~~~~~~~
+
+The core grid has rails on M1 and M2 along the rows and straps on M5, M6, M8 and M9. VDD and VSS each have one strap in every pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - east-west, on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - north-south
+     - 0.12
+     - 5.4
+   * - M6
+     - east-west
+     - 0.288
+     - 10.8
+   * - M8
+     - east-west
+     - 1.6
+     - 10.8
+   * - M9
+     - north-south
+     - 1.6
+     - 10.8
+
+M6 and M8 both run east-west, and M7 carries no core straps, so the M8 straps land on the M5 straps through stacked vias. Each M5-to-M8 stack has at most four rows of cuts, so that its landing pad on M6 stays within the 0.64 um width limit of M6 (rule M6.W.2) across the 1.6 um M8 strap. Full stacks broke that rule 219 times in ``route-1``. The M9 straps carry the supply pins.
+
+Four-cut stacks cannot carry a register file's current. The register files draw about 10 mA each at sign-off's workload (7.1 mW in ``signoff-2``, Liberty's typical power at that workload and the 1.8 mW per macro that the sign-off configuration adds), and in ``route-2`` six four-cut stacks per macro gave 22.3 mV (3.19%) of static drop at a register file. Every register file therefore has a grid of its own over it, whose M7 straps meet the core's M8 straps with full via arrays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - connected to
+   * - M5
+     - north-south
+     - 0.12
+     - 2.7
+     - the macro's M4 stripes, M6
+   * - M6
+     - east-west
+     - 0.288
+     - 2.7
+     - M5, M7
+   * - M7
+     - north-south
+     - 0.544
+     - 2.7
+     - M6, the core's M8 straps
+
+The V6 and V7 arrays have a cut pitch of 0.08 um, which keeps the cuts at their 45 nm spacing. Over each macro the straps take 21% of M6 and 40% of M7 from the buses that cross the landing band.
 
 Scan
 ----
 
-Sixteen chains stay each within one clock domain, so no lockup latch is needed, and are balanced by length within their domain: the stitch gives each further chain to the domain with the longest chains, so the core has nine chains of 1,033 and 1,034 flops, each channel three of 874, and the ring one of 346. Falling-edge flops stand at the head of each chain, since a rising-edge flop after them takes their bit half a cycle later, as a lockup latch would. The kit's scan flop has only an inverted output, so a chain inverts at every flop, and the scan shift simulation expects that. The registers on the raw memory clocks inside the clock muxes are not scanned.
+Sixteen chains stay each within one clock domain, so no lockup latch is needed, and are balanced by length within their domain. The stitch gives each further chain to the domain with the longest chains, so the core has nine chains, each channel three and the ring one. Their lengths are listed in :doc:`integration`, Scan. Falling-edge flops stand at the head of each chain, since a rising-edge flop after them takes their bit half a cycle later, as a lockup latch would. The kit's scan flop has only an inverted output, so a chain inverts at every flop, and the scan shift simulation expects that. The registers on the raw memory clocks inside the clock muxes are not scanned.
+
+Timing closure
+--------------
+
+All three modes are closed on one database. The flow times itself against the flow SDC (:doc:`constraints`, Flow constraints), which covers both rates at once, and repairs to 80% of Liberty's slew and capacitance limits with 10 ps of setup margin and 10 ps of hold margin. The flow SDC cannot show the shift mode's hold at the ports (:doc:`constraints`, Shift mode), so two further steps repair hold against the shift SDC, one after the clock trees and one after routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - step
+     - constraints
+     - action
+   * - functional repair
+     - flow SDC
+     - Setup and hold are repaired on the built trees with placement estimates.
+   * - shift-mode hold repair
+     - shift SDC
+     - Hold is repaired with a 10 ps margin on every path but those from ports into scan flops' D pins, and then, in a second pass, with 10 ps on those port paths. The new cells are legalized after each pass.
+   * - functional check
+     - flow SDC
+     - The tree stage fails if the shift-mode repair took more than 5 ps of worst functional setup or hold slack, or took any and left it under the flow's 10 ps margin.
+   * - routing
+     - flow SDC
+     - Global routing with repair, detailed routing, fill and a first extraction.
+   * - shift-mode hold ECO
+     - shift SDC
+     - Hold is repaired on the routed database with its extracted parasitics, with a 10 ps margin. The port paths into scan flops' D pins are left out. The final report and GDS are then written again from the result.
+
+Functional hold repaired with 10 ps came out of routing at +4.0 ps in ``route-2``, and the shift-mode repair keeps the same margin. The port paths into D pins get a pass of their own because many carry functional inputs whose setup the shift SDC cannot see. In one pass with a 15 ps margin on every path, a trial inserted 6,844 buffers and took 29.8 ps of functional setup from the paths of ``sched_ready``. The ECO after routing does not see the functional modes, so it puts no delay cells on the functional inputs.
+
+The ECO places its new buffers while every other cell stays locked. The nets of the new and moved cells and of every cell that abuts them then lose their wires and are routed again, because a new cell can take the access points of a neighbour's pin. On ``route-2``, where only the changed nets were routed again, the ECO inserted 410 buffers and detailed routing stopped at DRT-1231, a pin without an access point on a net that the ECO had not touched. If detailed routing still reports a pin without an access point, the nets of that pin's cell are routed again, with at most three runs of detailed routing in all.
 
 Verification
 ------------
