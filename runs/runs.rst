@@ -6,18 +6,21 @@ mode and clock at the slow corner, hold the worst at the fast corner, both with 
 before hold repair while the tree is not built. Overflow is that of a global route of the placed
 database, and the area counts cells and macros. An empty field was not measured. The clock tree trial's figures are from the ``ddr6400`` SDC with propagated clocks, the others from every mode with ideal clocks.
 
-===========  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
-run          stage reached       setup WNS (ps)  setup TNS (ps)  hold WNS (ps)  overflow  DRC  area (um2)  record
-===========  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
-synthesis-1  synthesis                                                                         14,839      ``synthesis-1.rst``
-place-1      detailed placement  21.3            0               -9.4           0              16,158      ``place-1.rst``
-place-2      detailed placement  5.8             0               -9.6                          16,229      ``place-2.rst``
-place-3      detailed placement  44.7            0               -16.2          0              16,234      ``place-3.rst``
-place-4      detailed placement  43.4            0               -16.2          0              16,234      ``place-4.rst``
-cts-trial-1  clock tree          5.3                             -3.4                           16,229      ``cts-trial-1.rst``
-route-1      GDS                 -1.8            -4.0            -107.4         0         219  16,486      ``route-1.rst``
-route-2      GDS                 44.3            0               -30.0          0         0    16,649      ``route-2.rst``
-===========  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
+=============  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
+run            stage reached       setup WNS (ps)  setup TNS (ps)  hold WNS (ps)  overflow  DRC  area (um2)  record
+=============  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
+synthesis-1    synthesis                                                                         14,839      ``synthesis-1.rst``
+place-1        detailed placement  21.3            0               -9.4           0              16,158      ``place-1.rst``
+place-2        detailed placement  5.8             0               -9.6                          16,229      ``place-2.rst``
+place-3        detailed placement  44.7            0               -16.2          0              16,234      ``place-3.rst``
+place-4        detailed placement  43.4            0               -16.2          0              16,234      ``place-4.rst``
+cts-trial-1    clock tree          5.3                             -3.4                           16,229      ``cts-trial-1.rst``
+route-1        GDS                 -1.8            -4.0            -107.4         0         219  16,486      ``route-1.rst``
+route-2        GDS                 44.3            0               -30.0          0         0    16,649      ``route-2.rst``
+grid-1         power grid only                                                                               ``grid-1.rst``
+cts-5          global route        16.2            0               -9.8           0                          ``cts-5.rst``
+rate-switch-2  netlist simulation                                                                            ``rate-switch-2.rst``
+=============  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
 
 ``check-floorplan.rst`` records the floorplan check failing on a bad input. ``place.png`` is the
 placement of place-4, ``route.png`` the routed block of route-1, both made by ``make picture``.
@@ -30,3 +33,8 @@ failing rule in the windows that the deck sampled. Its area is ``check_area``'s 
 without fill. route-2's figures are sign-off's too (``signoff-2.rst``), its hold the worst over every
 mode at both corners (the shift mode's output hold at the fast corner), and DRC the markers of rules
 that stock blocks do not break.
+
+cts-5's figures are ``make timing``'s on its globally routed database with propagated clocks and
+placement estimates of the wires; its hold is the worst over the functional modes at the fast corner.
+grid-1 rebuilt only the power grid of route-2's routed database and solved its drop. rate-switch-2 is the
+200-switch simulation on route-2's routed netlist.
