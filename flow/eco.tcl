@@ -132,7 +132,8 @@ set_propagated_clock [all_clocks]
 # A pin that still has no access point names its net, whose wires go too, and routing starts again.
 for {set attempt 1} {1} {incr attempt} {
     set output ""
-    if {![catch {tee -variable output {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1}} message]} {
+    # tee takes the command as a list and substitutes nothing itself
+    if {![catch {tee -variable output [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]} message]} {
         break
     }
     if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
