@@ -44,7 +44,7 @@ Plan review
      - Falling-edge flops at the end of a chain shift two places in one clock, and a chain of L flops empties in L - 1 cycles.
      - serious
      - Falling-edge flops stand at the head of each chain.
-     - scan shift simulation of the routed netlist, ``make scan`` (``runs/scan-2.rst``)
+     - scan shift simulation of the routed netlist, ``make scan``, passed on the release database (``runs/route-3.rst``)
    * - DR-7
      - The core band could not hold the tag table, the packer's line buffers and the lanes.
      - serious
@@ -54,7 +54,7 @@ Plan review
      - A 0.8 ns ``set_max_delay`` on the Gray pointers does not bound their bit-to-bit skew once clock skew is added.
      - minor
      - 0.64 ns on pointer paths, each pointer's synchronizers placed together.
-     - ``make check_gray_skew`` on the routed database at the slow and fast corners (``runs/route-1.rst``), and its bad input
+     - ``make check_gray_skew`` on the routed database at the slow and fast corners, 92.1 ps at most on the release database (``runs/route-3.rst``), and its bad input
    * - DR-9
      - With 5-bit completion pointers a full queue of 32 reads as empty, and the subchannel deadlocks.
      - minor
@@ -64,7 +64,7 @@ Plan review
      - The macros obstruct M4 too, so M6 is the only horizontal layer over the landing band.
      - minor
      - Outer columns' read buses turn in the core band or run on M6.
-     - congestion by layer at global route of ``route-1``: no overflow, M6 at 22% (``runs/route-1.rst``)
+     - congestion by layer at global route of the release run: no overflow, M6 at 24.3% (``runs/route-3.rst``)
    * - DR-11
      - A slow pointer path can push the first synchronizer sample past the fourth memory edge.
      - minor
@@ -130,7 +130,7 @@ Specification findings
      - ``req_ready`` that depends on the header's subchannel is a path from an input port to an output port, 89 ps after both 400 ps budgets.
      - serious
      - The header is registered first, and ``req_ready`` comes from a register.
-     - port budgets in the whole sign-off run (``runs/signoff-1.rst``)
+     - port budgets in the whole sign-off run of the release (``runs/signoff-3.rst``)
    * - S-3
      - A memory reset that resets a completion queue's write pointer makes it jump by more than one Gray step, and the core can read a torn pointer before it sees the reset, granting a slot that never completed.
      - serious

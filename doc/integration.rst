@@ -176,13 +176,13 @@ The block has 16 scan chains, each within one clock tree. Chain i runs from ``sc
 
    * - chains
      - clock tree
-     - flops per chain in ``route-2``
+     - flops per chain in ``route-3`` (release 1.0)
    * - 0 to 2
      - channel 0 (``u_clock_mux0``)
-     - 869, 869, 868
+     - 872, 872, 872
    * - 3 to 5
      - channel 1 (``u_clock_mux1``)
-     - 869, 869, 868
+     - 872, 872, 872
    * - 6 to 14
      - core (``u_core_clock_root``)
      - 1,032 (chains 6 to 13), 1,029 (chain 14)
@@ -245,6 +245,6 @@ Known estimates and weaknesses
 * The IR drop is analysed statically only, and the power comes from the activity of a simulation without cell delays, so glitch power is left out.
 * The four crossings from the clock muxes' leg state to the ring node are not seen by sign-off's crossings check, because the mode SDCs hold the mux enables constant. They are covered only by the rate-switch simulation (``make rate_switch``).
 * Scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is neither timed by a sign-off mode nor simulated. Only the shift is.
-* The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins without extracting devices. Sign-off's DRC deck runs on sampled windows of the die (59 of 294 in ``signoff-2``).
-* In ``route-2`` the skew of channel 1's clock tree rose to 101.8 ps against 80 ps (58.2 ps in ``route-1``), and 30 clock pins of one leaf of the core tree had 171.55 ps of slew at the typical corner against 60 ps (``signoff-2``). Neither cause was diagnosed.
-* The shift-mode hold repair after the clock tree and the hold ECO after routing (:doc:`specification`, Timing closure) were added after ``route-2``, whose shift mode missed hold at the fast corner (:doc:`constraints`, Shift mode).
+* The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins without extracting devices. Sign-off's DRC deck runs on sampled windows of the die, 59 of 294 in each draw. The release database passed two draws (``signoff-3`` and ``--seed 2``).
+* In the release database (``route-3``) one core clock leaf, ``clknet_leaf_307_core_clock``, spans 47 um across a register-file pair. Its far flops see up to 128.08 ps of clock-pin slew at the typical corner against 60 ps (43 pins), and the first flop of the core reset synchronizer misses shift-mode hold from ``core_rst_n`` by 16.3 ps at the fast corner. Channel 0's tree has 81.0 ps of skew in shift at the slow corner against 80 ps. Each stands open in the sign-off's pending list.
+* No timing check ends at the enable pins of the clock muxes' merge cells, because the mode SDCs hold them constant. The pulse at a mux output during a switch with real cell delays is therefore not checked. The 200-switch simulation on the routed netlist runs at zero delay.

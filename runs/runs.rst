@@ -20,6 +20,7 @@ route-2        GDS                 44.3            0               -30.0        
 grid-1         power grid only                                                                               ``grid-1.rst``
 cts-5          global route        16.2            0               -9.8           0                          ``cts-5.rst``
 rate-switch-2  netlist simulation                                                                            ``rate-switch-2.rst``
+route-3        GDS                 22.8            0               -16.3          0         0    16,845      ``route-3.rst``
 =============  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
 
 ``check-floorplan.rst`` records the floorplan check failing on a bad input. ``place.png`` is the
@@ -38,3 +39,8 @@ cts-5's figures are ``make timing``'s on its globally routed database with propa
 placement estimates of the wires; its hold is the worst over the functional modes at the fast corner.
 grid-1 rebuilt only the power grid of route-2's routed database and solved its drop. rate-switch-2 is the
 200-switch simulation on route-2's routed netlist.
+
+route-3's figures are sign-off's (``signoff-3.rst``): setup at the slow corner over every mode, hold the
+worst over every mode at both corners (one endpoint of the shift mode at the fast corner), DRC the
+markers of rules that stock blocks do not break, and the area ``check_area``'s cells and macros without
+fill.
