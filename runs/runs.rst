@@ -44,3 +44,6 @@ route-3's figures are sign-off's (``signoff-3.rst``): setup at the slow corner o
 worst over every mode at both corners (one endpoint of the shift mode at the fast corner), DRC the
 markers of rules that stock blocks do not break, and the area ``check_area``'s cells and macros without
 fill.
+
+``release-1.0.rst`` records the release run: ``make signoff`` and ``signoff run --release`` on route-3,
+and the second DRC draw.
