@@ -142,6 +142,115 @@ foreach net [$block getNets] {
     }
 }
 
+# Leaves spread over two groups. The builder's clusters may span 80 um, and a leaf whose sinks lie in two
+# groups around the register files was routed on M2 to M4 round them: in route-3 two leaves ran 112 and
+# 126 um and their clock pins saw 128.08 and 98.2 ps of slew at TT. clknet_leaf_307_core_clock had its
+# buffer beside one register-file pair and 19 of its 30 sinks beyond it, but none on the buffer's own side
+# within the pair's height, so the rule above passed it over; clknet_leaf_27 of channel 0 had its buffer
+# in the gap between the two tiers and its sinks above and below them. Those were the only leaves whose
+# sinks spanned more than 60 um (half-perimeter); the next one spanned 53.6 um. A leaf over the bound is
+# cut in two by position (two-means from its two farthest sinks): the group nearer the leaf buffer keeps
+# it, and the buffer moves to that group's centre; the other group gets a buffer of its own at its centre,
+# fed from the net ahead of the leaf buffer, as a split above does.
+set spread_bound [expr {55 * $micron}]
+proc sink_groups {sinks} {
+    set points [lmap iterm $sinks {[$iterm getInst] getLocation}]
+    set first [lindex $points 0]
+    set seed_a $first
+    set best -1
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - [lindex $first 0]) + abs([lindex $point 1] - [lindex $first 1])}]
+        if {$distance > $best} {
+            set best $distance
+            set seed_a $point
+        }
+    }
+    set seed_b $seed_a
+    set best -1
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - [lindex $seed_a 0]) + abs([lindex $point 1] - [lindex $seed_a 1])}]
+        if {$distance > $best} {
+            set best $distance
+            set seed_b $point
+        }
+    }
+    set centres [list $seed_a $seed_b]
+    for {set round 0} {$round < 20} {incr round} {
+        set groups [list {} {}]
+        foreach iterm $sinks point $points {
+            lassign $point x y
+            set distances [lmap centre $centres {expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}}]
+            set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+            lset groups $side [concat [lindex $groups $side] [list $iterm]]
+        }
+        set centres [lmap group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set count [expr {max(1, [llength $group])}]
+            list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        }]
+    }
+    return [list $groups $centres]
+}
+set spread_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $spread_bound} {
+        lappend spread_nets [list $net $driver $sinks $span]
+    }
+}
+foreach entry $spread_nets {
+    lassign $entry net driver sinks span
+    lassign [sink_groups $sinks] groups centres
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+        error "[$net getName]: its sinks spread over [format %.1f [expr {$span / double($micron)}]] um and did not fall into two groups"
+    }
+    set leaf_buffer [$driver getInst]
+    lassign [$leaf_buffer getLocation] driver_x driver_y
+    set distances [lmap centre $centres {expr {abs($driver_x - [lindex $centre 0]) + abs($driver_y - [lindex $centre 1])}}]
+    set near [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+    set far [expr {1 - $near}]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_index]
+    set output [odb::dbNet_create $block clknet_split_$split_index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    foreach iterm [lindex $groups $far] {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation {*}[lindex $centres $far]
+    $buffer setPlacementStatus PLACED
+    $leaf_buffer setLocation {*}[lindex $centres $near]
+    puts [format "%s: sinks over %.1f um, %d kept and its buffer moved %.1f um to their centre, %d moved to clkbuf_split_%d" \
+        [$net getName] [expr {$span / double($micron)}] [llength [lindex $groups $near]] \
+        [expr {[lindex $distances $near] / double($micron)}] [llength [lindex $groups $far]] $split_index]
+    incr split_index
+}
+
 # register-file clock pins: the leaf buffers of each tree
 set leaf_drivers [dict create]
 dict for {net_name flops} $::clock_net_flops {

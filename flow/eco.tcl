@@ -15,10 +15,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/rra_shift.sdc
 set_propagated_clock [all_clocks]
-# For the ECO alone, the port paths into scan flops' D pins are dropped too: in shift those pins are
-# not observed, and delay cells on the functional inputs would take from their budgets in the
-# functional modes, which this session does not see. Their hold in shift stays judged by sign-off.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
+# For the ECO alone, the port paths into scan flops' D pins are dropped too, but for the inputs that
+# no functional mode times: delay cells on a functional input would take from its budget in the
+# functional modes, which this session does not see, and their hold in shift stays judged by sign-off.
+# The resets and rate_ack reach only synchronizers, and the functional modes bound them by an 800 ps
+# maximum delay with no clock budget (constraints/rra_crossings.tcl), so they keep their check here;
+# sign-off's functional timing judges that bound after the ECO. In route-3, core_rst_n into the core reset synchronizer was the one shift hold miss left
+# (-16.3 ps at the fast corner), after the tree stage had met it on estimates.
+set untimed_inputs {core_rst_n mem_rst_n ring_rst_n rate_ack}
+set timed_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $untimed_inputs} {
+        lappend timed_inputs $port
+    }
+}
+if {[llength $timed_inputs] != [llength [all_inputs]] - [llength $untimed_inputs]} {
+    error "ECO: not every input of $untimed_inputs is a port"
+}
+set_false_path -hold -from $timed_inputs -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
 source $::env(PLATFORM_DIR)/setRC.tcl
 # one set of extraction rules serves both corners, and each corner reads it
 foreach corner $::env(CORNERS) {
