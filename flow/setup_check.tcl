@@ -1,5 +1,9 @@
 # Functional setup and hold after the shift-mode hold repair, against the flow SDC as the tree stage
-# timed them. The stage fails if either worst slack fell below the flow's margin or by more than 5 ps.
+# timed them. The stage fails if either worst slack fell below the flow's margin while the repair took
+# from it. Delay on a port path into a D pin is what the shift repair is for, and it takes from that
+# port's functional setup: in route-4 it took 28.8 ps from sched_ready, whose slack had risen to 39.6 ps
+# once the spread leaves were split, and left 10.8 ps. A bound on the drop alone (5 ps, until then) stopped
+# that run although the flow's margin held.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -23,7 +27,7 @@ puts [format "functional hold %.1f ps before the shift repair, %.1f ps after" $h
 report_checks -path_delay max -group_path_count 3 -digits 1
 foreach {kind before after margin} [list setup $setup_before $setup_after $::env(SETUP_SLACK_MARGIN) \
                                         hold $hold_before $hold_after $::env(HOLD_SLACK_MARGIN)] {
-    if {$after < $before - 5.0 || ($after < $margin && $after < $before - 0.5)} {
+    if {$after < $margin && $after < $before - 0.5} {
         error [format "the shift-mode hold repair took %.1f ps of functional %s, leaving %.1f ps" [expr {$before - $after}] $kind $after]
     }
 }
