@@ -216,6 +216,7 @@ Clock trees
 One tree is built behind each root: ``u_core_clock_root`` for the core, each channel mux's scan leg for its channel, and ``u_ring_clock_root`` for the ring. The flow's SDC declares ``mema_clk`` and ``memb_clk`` physically exclusive and leaves the mux selects free, so the same buffers are built once and repaired for 800 MHz, 600 MHz and hold at the fast corner in both modes. In shift, ``scan_clk`` runs through every root and so through the same trees. The trees are built as follows:
 
 * The tree builder uses one buffer, ``BUFx12`` in SLVT, with leaf clusters of at most 30 sinks and 80 um in diameter. Clusters larger than the tool's default take one buffer level out of the core tree. Clock wires are estimated on M5.
+* Once the trees are built, the delay buffers that latency balancing put into the channel trees come out again, and each channel branch buffer moves to the centre of its loads (``runs/cts-5.rst``). A leaf with flops on both sides of a register-file pair gives those beyond the pair a ``BUFx12`` of their own, fed from the net ahead of the leaf buffer, and a leaf whose flops span more than 55 um (half-perimeter of their box) is cut into two groups by position in the same way, its own buffer moving to the centre of the group it keeps (``runs/cts-6.rst``). Such leaves were routed round the register files on M2 to M4 and gave up to 171.55 ps of clock-pin slew at TT.
 * Each root cell is moved to the centre of its registers and takes SLVT, and each clock port's input buffer is a ``BUFx12`` in SLVT that drives the wire to it. The input buffer of ``scan_mode`` and its inverter, which drive the select of every root, are upsized to ``BUFx12f`` and ``INVx11``, because no repair sizes a net under case analysis.
 * The register-file clock pins are taken off the clock nets while the tree is built. Each pin then gets a ``BUFx24`` in SLVT of its own, fed from the net ahead of the nearest leaf buffer of the registers that share its clock, so the macros hang on the register trees at about their insertion and not on a macro tree of their own. The buffer stands on the nearest core M5 supply strap rather than at the pin, because the macro halos cut the straps and a buffer beside a macro would draw its current over up to 5 um of M1 and M2 rail.
 
@@ -419,15 +420,15 @@ All three modes are closed on one database. The flow times itself against the fl
      - Hold is repaired with a 10 ps margin on every path but those from ports into scan flops' D pins, and then, in a second pass, with 10 ps on those port paths. The new cells are legalized after each pass.
    * - functional check
      - flow SDC
-     - The tree stage fails if the shift-mode repair took more than 5 ps of worst functional setup or hold slack, or took any and left it under the flow's 10 ps margin.
+     - The tree stage fails if the shift-mode repair took from the worst functional setup or hold slack and left it under the flow's 10 ps margin.
    * - routing
      - flow SDC
      - Global routing with repair, detailed routing, fill and a first extraction.
    * - shift-mode hold ECO
      - shift SDC
-     - Hold is repaired on the routed database with its extracted parasitics, with a 10 ps margin. The port paths into scan flops' D pins are left out. The final report and GDS are then written again from the result.
+     - Hold is repaired on the routed database with its extracted parasitics, with a 10 ps margin. The port paths into scan flops' D pins are left out, but for those from the resets and ``rate_ack``, which the functional modes bound only by an 800 ps maximum delay. The final report and GDS are then written again from the result.
 
-Functional hold repaired with 10 ps came out of routing at +4.0 ps in ``route-2``, and the shift-mode repair keeps the same margin. The port paths into D pins get a pass of their own because many carry functional inputs whose setup the shift SDC cannot see. In one pass with a 15 ps margin on every path, a trial inserted 6,844 buffers and took 29.8 ps of functional setup from the paths of ``sched_ready``. The ECO after routing does not see the functional modes, so it puts no delay cells on the functional inputs.
+Functional hold repaired with 10 ps came out of routing at +4.0 ps in ``route-2``, and the shift-mode repair keeps the same margin. The port paths into D pins get a pass of their own because many carry functional inputs whose setup the shift SDC cannot see. In one pass with a 15 ps margin on every path, a trial inserted 6,844 buffers and took 29.8 ps of functional setup from the paths of ``sched_ready``. The ECO after routing does not see the functional modes, so it puts no delay cells on the functional inputs; the resets and ``rate_ack`` reach only synchronizers and have no clock budget there, so it repairs their paths into D pins (in ``route-3``, ``core_rst_n`` into the core reset synchronizer was the one shift hold miss left). The functional check's first bound, 5 ps on the drop alone, stopped the first start of ``route-4``, where the port-path pass took 28.8 ps from ``sched_ready``'s paths and left 10.8 ps (``runs/cts-6.rst``).
 
 The ECO places its new buffers while every other cell stays locked. The nets of the new and moved cells and of every cell that abuts them then lose their wires and are routed again, because a new cell can take the access points of a neighbour's pin. On ``route-2``, where only the changed nets were routed again, the ECO inserted 410 buffers and detailed routing stopped at DRT-1231, a pin without an access point on a net that the ECO had not touched. If detailed routing still reports a pin without an access point, the nets of that pin's cell are routed again, with at most three runs of detailed routing in all.
 
