@@ -246,5 +246,5 @@ Known estimates and weaknesses
 * The four crossings from the clock muxes' leg state to the ring node are not seen by sign-off's crossings check, because the mode SDCs hold the mux enables constant. They are covered only by the rate-switch simulation (``make rate_switch``).
 * Scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is neither timed by a sign-off mode nor simulated. Only the shift is.
 * The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins without extracting devices. Sign-off's DRC deck runs on sampled windows of the die, 59 of 294 in each draw. The release database passed two draws (``signoff-3`` and ``--seed 2``).
-* In the release database (``route-3``) one core clock leaf, ``clknet_leaf_307_core_clock``, spans 47 um across a register-file pair. Its far flops see up to 128.08 ps of clock-pin slew at the typical corner against 60 ps (43 pins), and the first flop of the core reset synchronizer misses shift-mode hold from ``core_rst_n`` by 16.3 ps at the fast corner. Channel 0's tree has 81.0 ps of skew in shift at the slow corner against 80 ps. Each stands open in the sign-off's pending list.
+* In the release database (``route-3``) two clock leaves spread across the register files gave up to 128.08 ps of clock-pin slew at the typical corner against 60 ps (43 pins), the first flop of the core reset synchronizer missed shift-mode hold from ``core_rst_n`` by 16.3 ps at the fast corner, and channel 0's tree had 81.0 ps of skew in shift at the slow corner against 80 ps. The closure run ``route-4``, later than the release, meets all three, but misses shift-mode hold at the fast corner by up to 12.5 ps on 288 port paths into scan flops' D pins of the receive registers (``dfi*`` inputs), and by 4.1 ps on 14 of them at the typical corner. In shift those pins are not observed (:doc:`constraints`, Shift mode). The miss stands open in the sign-off's pending list.
 * No timing check ends at the enable pins of the clock muxes' merge cells, because the mode SDCs hold them constant. The pulse at a mux output during a switch with real cell delays is therefore not checked. The 200-switch simulation on the routed netlist runs at zero delay.

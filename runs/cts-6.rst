@@ -1,5 +1,5 @@
 cts-6: spread clock leaves, the channel 0 skew and the last shift hold miss
-==========================================================================
+===========================================================================
 
 Three misses of ``route-3`` were read on its routed database and on ``signoff-3``'s reports, and a tree
 stage change for each was tried on ``route-3``'s placement in a working copy at 6 threads. This is the

@@ -21,6 +21,8 @@ grid-1         power grid only                                                  
 cts-5          global route        16.2            0               -9.8           0                          ``cts-5.rst``
 rate-switch-2  netlist simulation                                                                            ``rate-switch-2.rst``
 route-3        GDS                 22.8            0               -16.3          0         0    16,845      ``route-3.rst``
+cts-6          clock tree                                                                                    ``cts-6.rst``
+route-4        GDS                 39.2            0               -12.5          0         0    16,841      ``route-4.rst``
 =============  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
 
 ``check-floorplan.rst`` records the floorplan check failing on a bad input. ``place.png`` is the
@@ -47,3 +49,9 @@ fill.
 
 ``release-1.0.rst`` records the release run: ``make signoff`` and ``signoff run --release`` on route-3,
 and the second DRC draw.
+
+cts-6          clock tree                                                                                    ``cts-6.rst``
+estimates of single trees and repairs, recorded in ``cts-6.rst``. route-4's figures are sign-off's (``signoff-4.rst``): setup at the slow
+corner over every mode, hold the worst over every mode at both corners (288 port paths into D pins in
+shift at the fast corner), DRC the markers of rules that stock blocks do not break, and the area
+``check_area``'s cells and macros without fill.
