@@ -58,7 +58,7 @@ Closed earlier, in `route-3` against `route-2`: static IR drop (3.19% to 1.54%),
 
 Open, each in `signoff/pending`:
 
-- Shift-mode hold on port paths into scan flops' D pins, -12.5 ps at FF on 288 endpoints and -4.1 ps at TT on 14, all DFI inputs into the receive registers. In shift every port is timed against the mean `scan_clk` arrival, and the one wire of the scan leg from the port's buffers to the two channel roots came out of routing 17 and 25 ps slower than in `route-3` (52.5 and 75.0 ps at FF), while the trees below the roots are within 1 ps. The tree stage repaired these paths on estimates and the ECO leaves functional inputs' paths into D pins alone, because it does not see their functional budget. This class has had three attempts (`route-2`'s tree-stage repair, `route-3`'s ECO, `route-4`'s leaf split and reset paths); its best figure is `route-4`'s -12.5 ps (`route-3`: -16.3 ps on one endpoint). Next: let the ECO repair the port paths whose functional setup has room, read in a session of its own with the flow SDC, and check functional setup after it.
+- Shift-mode hold on port paths into scan flops' D pins, -12.5 ps at FF on 288 endpoints and -4.1 ps at TT on 14, all DFI inputs into the receive registers. In shift every port is timed against the mean `scan_clk` arrival, and the one wire of the scan leg from the port's buffers to the two channel roots came out of routing 17 and 25 ps slower than in `route-3` (52.5 and 75.0 ps at FF), while the trees below the roots are within 1 ps. The tree stage repaired these paths on estimates and the ECO leaves functional inputs' paths into D pins alone, because it does not see their functional budget. This class has had three attempts: the tree-stage shift repair in one pass (`cts-5`'s first trial, stopped by the functional check), its two passes with the ECO (`route-3`), and the leaf split with the reset paths in the ECO (`route-4`); its best figure is `route-4`'s -12.5 ps (`route-3`: -16.3 ps on one endpoint). Next: let the ECO repair the port paths whose functional setup has room, read in a session of its own with the flow SDC, and check functional setup after it.
 - Liberty's slew limit, new in `route-4` (first seen, no attempt yet): 18 pins at FF on `net16787`, which one `BUFx24` drives to 66 loads of `g_sub[2].u_rx.window_select_q[0]` over 100 um (338.4 ps worst; the same net of `route-3` stayed under the limit), and at SS the `scan_mode` select at channel 1's root (331.5 ps; 300.8 ps in `route-3`), which one `INVx11` drives to the four clock roots and which no repair sizes because every mode holds it constant. Next: a slew repair in the ECO on the extracted parasitics, and a repeater for the far roots on the `scan_mode` select in the tree stage.
 
 ## Release 1.0
