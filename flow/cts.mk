@@ -18,6 +18,12 @@ export HOLD_SLACK_MARGIN = 10
 # chain links that the functional repair had left between 10 and 15 ps.
 export SHIFT_HOLD_MARGIN = 10
 export SHIFT_PORT_HOLD_MARGIN = 10
+# Port paths into D pins whose input has at least SHIFT_PORT_ROOM of functional setup after the tree are
+# repaired first with the larger margin: their routed slack fell 22.5 ps short of the 10 ps repaired on
+# placement estimates in route-4, with the scan legs to the channel roots 17 to 25 ps slower than in
+# route-3. The receive registers' inputs had 440 ps or more of functional setup at the slow corner there.
+export SHIFT_PORT_ROOM = 200
+export SHIFT_PORT_ROOM_HOLD_MARGIN = 30
 
 # larger leaf clusters than the tool's default take one buffer level out of the core tree
 export CTS_CLUSTER_SIZE = 30

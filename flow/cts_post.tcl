@@ -380,3 +380,9 @@ report_worst_slack -min
 set record [open $::env(REPORTS_DIR)/cts_functional_slack.txt w]
 puts $record [format "%.3f %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $record
+# each input's functional setup slack, for the shift repair's larger margin on port paths with room
+set record [open $::env(REPORTS_DIR)/cts_port_room.txt w]
+foreach port [all_inputs] {
+    puts $record "[get_full_name $port] [get_property $port slack_max]"
+}
+close $record

@@ -62,9 +62,12 @@ foreach port {core_clk ring_clk scan_clk} {
     }
 }
 
-# scan_mode selects the scan leg of every root, straight and through one inverter, and the flow SDC
-# holds it at 0, so no repair sizes its drivers: in route-1 an INVx1 drove the four roots across the
-# die with 1.1 ns of slew. Its input buffer and the inverter are upsized to drive the roots' wires.
+# scan_mode selects the scan leg of every root, straight and inverted, and the flow SDC holds it at 0,
+# so no repair sizes its drivers: in route-1 an INVx1 drove the four roots across the die with 1.1 ns
+# of slew. Its input buffer is upsized to drive the roots' wires. In route-4 one INVx11 beside the port
+# still drove the inverted select 190 um to the farthest root, 331.5 ps at the slow corner against the
+# 320 ps limit, since the wire's resistance, not the driver, set the slew there. Each root therefore
+# takes its inverted select from an inverter of its own beside it, on the straight select's wire.
 set scan_mode_buffer ""
 foreach iterm [[[$block findBTerm scan_mode] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -75,14 +78,42 @@ if {$scan_mode_buffer eq "" || ![string match BUF* [[$scan_mode_buffer getMaster
     error "scan_mode has no input buffer"
 }
 $scan_mode_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach iterm [[[$scan_mode_buffer findITerm Y] getNet] getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]]} {
-        $load swapMaster [[ord::get_db] findMaster INVx11_ASAP7_75t_L]
-        puts "[$load getName] on the inverted scan_mode is now INVx11_ASAP7_75t_L"
-    }
-}
 puts "[$scan_mode_buffer getName] on scan_mode is now BUFx12f_ASAP7_75t_L"
+set scan_mode_net [[$scan_mode_buffer findITerm Y] getNet]
+set local_inverters 0
+foreach iterm [$scan_mode_net getITerms] {
+    set shared [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match INV* [[$shared getMaster] getName]]} {
+        continue
+    }
+    foreach load [[[$shared findITerm Y] getNet] getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set root [$load getInst]
+        if {$root ni $root_cells} {
+            error "the inverted scan_mode drives [$root getName], which is not a clock root"
+        }
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] scan_mode_n_$local_inverters]
+        set net [odb::dbNet_create $block scan_mode_n_$local_inverters]
+        lassign [$root getLocation] x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        [$inverter findITerm A] connect $scan_mode_net
+        [$inverter findITerm Y] connect $net
+        $load disconnect
+        $load connect $net
+        puts "[$root getName]/[[$load getMTerm] getName] takes the inverted scan_mode from [$inverter getName] beside it"
+        incr local_inverters
+    }
+    puts "[$shared getName], the shared scan_mode inverter, is removed"
+    set shared_net [[$shared findITerm Y] getNet]
+    odb::dbInst_destroy $shared
+    odb::dbNet_destroy $shared_net
+}
+if {!$local_inverters} {
+    error "no clock root takes the inverted scan_mode"
+}
 
 # Register-file clock pins are taken off the clock nets before the tree is built, because the tree
 # builder would otherwise give them a macro tree of their own with a different insertion delay.

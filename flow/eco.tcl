@@ -1,10 +1,12 @@
-# Shift-mode hold ECO on the routed, filled database with its extracted parasitics. The tree stage
-# repairs shift hold on placement estimates (flow/shift_hold.tcl), and this session mends what routing
-# left. New buffers are placed while every other cell stays where it is, and only the changed nets and
-# those of the new cells' neighbours are routed again.
+# Slew and shift-mode hold ECO on the routed, filled database with its extracted parasitics. The flow
+# repairs slew and capacitance on placement and global-route estimates, and shift hold on placement
+# estimates (flow/shift_hold.tcl); this session mends what routing left. New buffers are placed while
+# every other cell stays where it is, and only the changed nets and those of the new and resized cells'
+# neighbours are routed again.
 #
-# Reads RESULTS_DIR/6_final.odb and 6_final.spef, writes RESULTS_DIR/6_1_fill.odb and 6_1_fill.sdc,
-# from which the flow's final report and GDS are made again.
+# Reads RESULTS_DIR/6_final.odb and 6_final.spef, and REPORTS_DIR/eco_port_room.txt of flow/eco_room.tcl;
+# writes RESULTS_DIR/6_1_fill.odb and 6_1_fill.sdc, from which the flow's final report and GDS are made
+# again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,31 +14,45 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The parasitics come before the SDC, whose port budgets are taken from the clock arrivals. Read the
+# other way round, as until route-4, the ports were timed from the register whose arrival is nearest
+# the mean without wires, and the ECO's shift hold on port paths differed from sign-off's.
+# One set of extraction rules serves both corners, and each corner reads it.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/rra_shift.sdc
 set_propagated_clock [all_clocks]
-# For the ECO alone, the port paths into scan flops' D pins are dropped too, but for the inputs that
-# no functional mode times: delay cells on a functional input would take from its budget in the
-# functional modes, which this session does not see, and their hold in shift stays judged by sign-off.
-# The resets and rate_ack reach only synchronizers, and the functional modes bound them by an 800 ps
-# maximum delay with no clock budget (constraints/rra_crossings.tcl), so they keep their check here;
-# sign-off's functional timing judges that bound after the ECO. In route-3, core_rst_n into the core reset synchronizer was the one shift hold miss left
-# (-16.3 ps at the fast corner), after the tree stage had met it on estimates.
+# Port paths into scan flops' D pins keep their hold check where the port has ECO_PORT_SETUP_ROOM or more
+# of functional setup on this database (flow/eco_room.tcl): a delay cell there takes from that budget in
+# the functional modes, which this session does not see, and the check after the ECO holds the worst
+# functional setup. In route-4, 288 such paths from the receive registers' inputs missed by up to
+# 12.5 ps at the fast corner, with 440 ps or more of functional setup at the slow one. The resets and
+# rate_ack reach only synchronizers, and the functional modes bound them by an 800 ps maximum delay
+# with no clock budget (constraints/rra_crossings.tcl), so they keep their check here too.
 set untimed_inputs {core_rst_n mem_rst_n ring_rst_n rate_ack}
-set timed_inputs {}
+set room [dict create]
+set record [open $::env(REPORTS_DIR)/eco_port_room.txt]
+foreach line [split [string trim [read $record]] \n] {
+    lassign $line port slack
+    dict set room $port $slack
+}
+close $record
+set tight {}
 foreach port [all_inputs] {
-    if {[get_full_name $port] ni $untimed_inputs} {
-        lappend timed_inputs $port
+    set name [get_full_name $port]
+    if {![dict exists $room $name]} {
+        error "ECO: no functional setup recorded for the input $name"
+    }
+    if {$name ni $untimed_inputs && [dict get $room $name] < $::env(ECO_PORT_SETUP_ROOM)} {
+        lappend tight $port
     }
 }
-if {[llength $timed_inputs] != [llength [all_inputs]] - [llength $untimed_inputs]} {
-    error "ECO: not every input of $untimed_inputs is a port"
-}
-set_false_path -hold -from $timed_inputs -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
-source $::env(PLATFORM_DIR)/setRC.tcl
-# one set of extraction rules serves both corners, and each corner reads it
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+puts "ECO: [llength $tight] of [llength [all_inputs]] inputs have less than $::env(ECO_PORT_SETUP_ROOM) ps of functional setup, and their port paths into D pins keep no hold check here"
+if {[llength $tight]} {
+    set_false_path -hold -from $tight -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
 }
 
 puts "before the ECO, shift mode:"
@@ -47,18 +63,24 @@ report_tns -min -digits 1
 # cells and their places before the ECO
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
 global_route -start_incremental
 
+# Slew and capacitance to ECO_SLEW_MARGIN % under Liberty's limits: on extracted parasitics a smaller
+# margin than the flow's serves. In route-4 one 66-load net, repaired to 80% of the limit on global-route
+# estimates, reached 338.4 ps at its far loads against 320 ps.
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# only the new cells move: every other cell is locked while the new ones are legalised
+# only the new and resized cells move: every other cell is locked while they are legalised
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -79,12 +101,12 @@ foreach inst [$block getInsts] {
     if {![dict exists $before $name]} {
         incr added
         lappend touched $inst
-    } elseif {[dict get $before $name] ne [$inst getLocation]} {
+    } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
         lappend touched $inst
     }
 }
-if {!$added} {
-    puts "ECO: no hold repair needed, database unchanged"
+if {![llength $touched]} {
+    puts "ECO: no slew or hold repair needed, database unchanged"
     exit
 }
 

@@ -47,15 +47,18 @@ cts: place
 	$(STAGE) cts place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl flow/setup_check.tcl \
 		constraints/rra_shift.sdc -- $(MAKE) --no-print-directory cts_steps
 
-# the tree with the functional repair, then the shift-mode hold repair and the functional setup check
+# the tree with the functional repair, then the shift-mode hold repair (register paths, port paths into
+# D pins whose port has functional setup to spare, every port path) and the functional setup check
 .PHONY: cts_steps
 cts_steps:
 	$(ORFS) do-cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 		SHIFT_HOLD_INPUT=4_1_cts.odb SHIFT_HOLD_PORTS_TO_D=0
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold_ports \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold_port_room \
+		SHIFT_HOLD_INPUT=4_cts.odb SHIFT_HOLD_PORTS_TO_D=room
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_4_shift_hold_ports \
 		SHIFT_HOLD_INPUT=4_cts.odb SHIFT_HOLD_PORTS_TO_D=1
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_check.tcl RUN_LOG_NAME_STEM=4_4_setup_check
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_check.tcl RUN_LOG_NAME_STEM=4_5_setup_check
 
 grt: cts
 	$(STAGE) grt cts flow/route.mk -- $(ORFS) do-5_1_grt
@@ -64,16 +67,23 @@ route: grt
 	$(STAGE) route grt -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
-	$(STAGE) final route flow/layer_rc.tcl flow/eco.tcl constraints/rra_shift.sdc -- $(MAKE) --no-print-directory final_steps
+	$(STAGE) final route flow/flow.mk flow/layer_rc.tcl flow/eco_room.tcl flow/eco.tcl flow/setup_check.tcl constraints/rra_shift.sdc -- $(MAKE) --no-print-directory final_steps
 
-# Fill and a first extraction, the shift-mode hold ECO on that routed database (flow/eco.tcl), then
-# the final report and GDS of its result.
+# Fill and a first extraction, the functional slack of that routed database (flow/eco_room.tcl), the
+# slew and shift-mode hold ECO on it (flow/eco.tcl), the final report and GDS of its result, and the
+# functional setup and hold check on the final extraction.
 ECO_HOLD_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= 10
+ECO_PORT_SETUP_ROOM ?= 200
 .PHONY: final_steps
 final_steps:
 	$(ORFS) do-finish
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_room.tcl RUN_LOG_NAME_STEM=6_0_eco_room
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PORT_SETUP_ROOM=$(ECO_PORT_SETUP_ROOM)
 	$(ORFS) do-6_report do-gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_check.tcl RUN_LOG_NAME_STEM=6_2_setup_check \
+		SETUP_CHECK_ODB=6_final.odb SETUP_CHECK_SPEF=6_final.spef SETUP_CHECK_RECORD=eco_functional_slack.txt
 
 # timing of a stage's database in each sign-off mode, from its own SDC
 TIMING_STAGE ?= 3_place

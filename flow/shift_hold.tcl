@@ -21,8 +21,33 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/rra_shift.sdc
 set_propagated_clock [all_clocks]
-if {!$::env(SHIFT_HOLD_PORTS_TO_D)} {
-    set_false_path -hold -from [all_inputs] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
+set d_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
+set margin $::env(SHIFT_HOLD_MARGIN)
+if {$::env(SHIFT_HOLD_PORTS_TO_D) eq "room"} {
+    # Port paths into D pins whose port has functional setup to spare get the larger margin. In route-4
+    # the tree stage met them with 10 ps on placement estimates, and routing left 288 of them at -12.5 ps
+    # at the fast corner, as the scan legs to the channel roots came out 17 to 25 ps slower than in
+    # route-3. The other ports keep their check in the next pass, at the common margin.
+    set tight {}
+    set record [open $::env(REPORTS_DIR)/cts_port_room.txt]
+    foreach line [split [string trim [read $record]] \n] {
+        lassign $line port room
+        if {$room < $::env(SHIFT_PORT_ROOM)} {
+            lappend tight [get_ports $port]
+        }
+    }
+    close $record
+    puts "[llength $tight] inputs have less than $::env(SHIFT_PORT_ROOM) ps of functional setup and wait for the next pass"
+    if {[llength $tight]} {
+        set_false_path -hold -from $tight -to $d_pins
+    }
+    set_false_path -hold -from [all_registers] -to [all_registers]
+    set_false_path -hold -to [all_outputs]
+    set margin $::env(SHIFT_PORT_ROOM_HOLD_MARGIN)
+} elseif {$::env(SHIFT_HOLD_PORTS_TO_D)} {
+    set margin $::env(SHIFT_PORT_HOLD_MARGIN)
+} else {
+    set_false_path -hold -from [all_inputs] -to $d_pins
 }
 
 puts "shift mode before the repair:"
@@ -30,7 +55,6 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1
 
-set margin [expr {$::env(SHIFT_HOLD_PORTS_TO_D) ? $::env(SHIFT_PORT_HOLD_MARGIN) : $::env(SHIFT_HOLD_MARGIN)}]
 repair_timing -hold -hold_margin $margin -verbose
 detailed_placement
 check_placement -verbose
