@@ -44,11 +44,12 @@ place: floorplan
 		$(ORFS) do-place
 
 cts: place
-	$(STAGE) cts place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl flow/setup_check.tcl \
+	$(STAGE) cts place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl flow/setup_recover.tcl flow/setup_check.tcl \
 		constraints/rra_shift.sdc -- $(MAKE) --no-print-directory cts_steps
 
 # the tree with the functional repair, then the shift-mode hold repair (register paths, port paths into
-# D pins whose port has functional setup to spare, every port path) and the functional setup check
+# D pins whose port has functional setup to spare, every port path), the functional setup repair with
+# the delay cells held, and the functional setup check
 .PHONY: cts_steps
 cts_steps:
 	$(ORFS) do-cts
@@ -58,7 +59,8 @@ cts_steps:
 		SHIFT_HOLD_INPUT=4_cts.odb SHIFT_HOLD_PORTS_TO_D=room
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_4_shift_hold_ports \
 		SHIFT_HOLD_INPUT=4_cts.odb SHIFT_HOLD_PORTS_TO_D=1
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_check.tcl RUN_LOG_NAME_STEM=4_5_setup_check
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_recover.tcl RUN_LOG_NAME_STEM=4_5_setup_recover
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_check.tcl RUN_LOG_NAME_STEM=4_6_setup_check
 
 grt: cts
 	$(STAGE) grt cts flow/route.mk -- $(ORFS) do-5_1_grt
