@@ -217,7 +217,7 @@ One tree is built behind each root: ``u_core_clock_root`` for the core, each cha
 
 * The tree builder uses one buffer, ``BUFx12`` in SLVT, with leaf clusters of at most 30 sinks and 80 um in diameter. Clusters larger than the tool's default take one buffer level out of the core tree. Clock wires are estimated on M5.
 * Once the trees are built, the delay buffers that latency balancing put into the channel trees come out again, and each channel branch buffer moves to the centre of its loads (``runs/cts-5.rst``). A leaf with flops on both sides of a register-file pair gives those beyond the pair a ``BUFx12`` of their own, fed from the net ahead of the leaf buffer, and a leaf whose flops span more than 55 um (half-perimeter of their box) is cut into two groups by position in the same way, its own buffer moving to the centre of the group it keeps (``runs/cts-6.rst``). Such leaves were routed round the register files on M2 to M4 and gave up to 171.55 ps of clock-pin slew at TT.
-* Each root cell is moved to the centre of its registers and takes SLVT, and each clock port's input buffer is a ``BUFx12`` in SLVT that drives the wire to it. The input buffer of ``scan_mode`` and its inverter, which drive the select of every root, are upsized to ``BUFx12f`` and ``INVx11``, because no repair sizes a net under case analysis.
+* Each root cell is moved to the centre of its registers and takes SLVT, and each clock port's input buffer is a ``BUFx12`` in SLVT that drives the wire to it. The input buffer of ``scan_mode``, which drives the select of every root, is upsized to ``BUFx12f``, because no repair sizes a net under case analysis. Each root takes the inverted select from an ``INVx2`` of its own beside it, on the straight select's wire: in ``route-4`` one ``INVx11`` beside the port drove the inverted select 190 um to the farthest root, whose pin reached 331.5 ps of slew at SS against Liberty's 320 ps.
 * The register-file clock pins are taken off the clock nets while the tree is built. Each pin then gets a ``BUFx24`` in SLVT of its own, fed from the net ahead of the nearest leaf buffer of the registers that share its clock, so the macros hang on the register trees at about their insertion and not on a macro tree of their own. The buffer stands on the nearest core M5 supply strap rather than at the pin, because the macro halos cut the straps and a buffer beside a macro would draw its current over up to 5 um of M1 and M2 rail.
 
 In ``route-2`` the trees had 587 ``BUFx12`` and 42 register-file clock buffers. Core insertion was 337.5 ps and channel insertion at most 366.0 ps, late at the slow corner with the derates.
@@ -417,20 +417,31 @@ All three modes are closed on one database. The flow times itself against the fl
      - Setup and hold are repaired on the built trees with placement estimates.
    * - shift-mode hold repair
      - shift SDC
-     - Hold is repaired with a 10 ps margin on every path but those from ports into scan flops' D pins, and then, in a second pass, with 10 ps on those port paths. The new cells are legalized after each pass.
+     - Hold is repaired with a 10 ps margin on every path but those from ports into scan flops' D pins; then with 30 ps on the port paths into D pins whose input has at least 200 ps of functional setup after the functional repair; then with 10 ps on every port path. The new cells are legalized after each pass.
+   * - functional setup repair
+     - flow SDC
+     - Setup is repaired again to the 10 ps margin, with every hold delay cell held so that none is removed.
    * - functional check
      - flow SDC
      - The tree stage fails if the shift-mode repair took from the worst functional setup or hold slack and left it under the flow's 10 ps margin.
    * - routing
      - flow SDC
      - Global routing with repair, detailed routing, fill and a first extraction.
-   * - shift-mode hold ECO
+   * - functional room
+     - flow SDC
+     - Each input's functional setup slack and the worst functional setup and hold are measured on the routed database with its extraction, in a session of their own.
+   * - slew and shift-mode hold ECO
      - shift SDC
-     - Hold is repaired on the routed database with its extracted parasitics, with a 10 ps margin. The port paths into scan flops' D pins are left out, but for those from the resets and ``rate_ack``, which the functional modes bound only by an 800 ps maximum delay. The final report and GDS are then written again from the result.
+     - On the routed database with its extracted parasitics, slew and capacitance are repaired to 90% of Liberty's limits, and hold with a 10 ps margin. The port paths into scan flops' D pins are repaired only from inputs with at least 200 ps of functional setup on that database, and from the resets and ``rate_ack``, which the functional modes bound only by an 800 ps maximum delay. The final report and GDS are then written again from the result.
+   * - functional check
+     - flow SDC
+     - On the final extraction, the flow fails if the ECO took from the worst functional setup or hold slack and left it under the flow's 10 ps margin.
 
-Functional hold repaired with 10 ps came out of routing at +4.0 ps in ``route-2``, and the shift-mode repair keeps the same margin. The port paths into D pins get a pass of their own because many carry functional inputs whose setup the shift SDC cannot see. In one pass with a 15 ps margin on every path, a trial inserted 6,844 buffers and took 29.8 ps of functional setup from the paths of ``sched_ready``. The ECO after routing does not see the functional modes, so it puts no delay cells on the functional inputs; the resets and ``rate_ack`` reach only synchronizers and have no clock budget there, so it repairs their paths into D pins (in ``route-3``, ``core_rst_n`` into the core reset synchronizer was the one shift hold miss left). The functional check's first bound, 5 ps on the drop alone, stopped the first start of ``route-4``, where the port-path pass took 28.8 ps from ``sched_ready``'s paths and left 10.8 ps (``runs/cts-6.rst``).
+Functional hold repaired with 10 ps came out of routing at +4.0 ps in ``route-2``, and the shift-mode repair keeps the same margin. The port paths into D pins get passes of their own because many carry functional inputs whose setup the shift SDC cannot see. In one pass with a 15 ps margin on every path, a trial inserted 6,844 buffers and took 29.8 ps of functional setup from the paths of ``sched_ready``. In ``route-4`` the port paths into the receive registers' D pins, repaired with 10 ps on placement estimates, came out of routing at -12.5 ps at FF: the scan legs to the channel roots were 17 to 25 ps slower than in ``route-3``. Those inputs have 440 ps or more of functional setup at SS, so the tree stage gives their paths 30 ps, and the ECO, which reads their functional room on the routed database, repairs what routing leaves. Inputs with less room, such as ``sched_ready``, keep 10 ps in the tree stage and no delay cell from the ECO; the functional setup repair after the shift passes makes good what their delay cells took (in ``route-5``'s first start, 32.9 ps from ``sched_ready``'s paths, leaving 6.5 ps). The resets and ``rate_ack`` reach only synchronizers and have no clock budget there (in ``route-3``, ``core_rst_n`` into the core reset synchronizer was the one shift hold miss left). The functional check's first bound, 5 ps on the drop alone, stopped the first start of ``route-4``, where the port-path pass took 28.8 ps from ``sched_ready``'s paths and left 10.8 ps (``runs/cts-6.rst``).
 
-The ECO places its new buffers while every other cell stays locked. The nets of the new and moved cells and of every cell that abuts them then lose their wires and are routed again, because a new cell can take the access points of a neighbour's pin. On ``route-2``, where only the changed nets were routed again, the ECO inserted 410 buffers and detailed routing stopped at DRT-1231, a pin without an access point on a net that the ECO had not touched. If detailed routing still reports a pin without an access point, the nets of that pin's cell are routed again, with at most three runs of detailed routing in all.
+Every session that reads extracted parasitics reads them before the SDC, whose port budgets are taken from the clock arrivals: read the other way round, as the ECO did up to ``route-4``, the ports were timed from the register whose arrival is nearest the mean without wires. On ``route-4``'s database that put 951 port paths at up to -23.6 ps in the ECO's view, where sign-off saw 288 at up to -12.5 ps.
+
+The ECO places its new buffers and resized cells while every other cell stays locked. The nets of the new, resized and moved cells and of every cell that abuts them then lose their wires and are routed again, because a new cell can take the access points of a neighbour's pin. On ``route-2``, where only the changed nets were routed again, the ECO inserted 410 buffers and detailed routing stopped at DRT-1231, a pin without an access point on a net that the ECO had not touched. If detailed routing still reports a pin without an access point, the nets of that pin's cell are routed again, with at most three runs of detailed routing in all.
 
 Verification
 ------------

@@ -72,17 +72,23 @@ final: route
 	$(STAGE) final route flow/flow.mk flow/layer_rc.tcl flow/eco_room.tcl flow/eco.tcl flow/setup_check.tcl constraints/rra_shift.sdc -- $(MAKE) --no-print-directory final_steps
 
 # Fill and a first extraction, the functional slack of that routed database (flow/eco_room.tcl), the
-# slew and shift-mode hold ECO on it (flow/eco.tcl), the final report and GDS of its result, and the
-# functional setup and hold check on the final extraction.
+# slew and shift-mode hold ECO on it (flow/eco.tcl) and the final report with a new extraction, a second
+# round of the ECO on that extraction, the final report and GDS of its result, and the functional setup
+# and hold check on the final extraction. The second round mends the nets that the first one routed
+# again: on route-4's database a first round of 1,430 cells routed 4,898 nets again, and one 60-load
+# net whose loads had been under 256 ps reached 346.3 ps of slew at FF (runs/eco-1.rst).
 ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_PORT_SETUP_ROOM ?= 200
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PORT_SETUP_ROOM=$(ECO_PORT_SETUP_ROOM)
 .PHONY: final_steps
 final_steps:
 	$(ORFS) do-finish
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_room.tcl RUN_LOG_NAME_STEM=6_0_eco_room
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PORT_SETUP_ROOM=$(ECO_PORT_SETUP_ROOM)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) do-6_report
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_2
 	$(ORFS) do-6_report do-gds
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_check.tcl RUN_LOG_NAME_STEM=6_2_setup_check \
 		SETUP_CHECK_ODB=6_final.odb SETUP_CHECK_SPEF=6_final.spef SETUP_CHECK_RECORD=eco_functional_slack.txt
