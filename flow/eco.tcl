@@ -165,11 +165,21 @@ puts "ECO: $added cells added ($added_masters), [llength $neighbours] neighbours
 global_route -end_incremental
 set_propagated_clock [all_clocks]
 
-# A pin that still has no access point names its net, whose wires go too, and routing starts again.
+# A pin that still has no access point names its cell, whose nets lose their wires and get a global
+# route again, and detailed routing starts again. Those nets need new guides: in route-5's first ECO the
+# retry routed them without, and detailed routing stayed at 1,953 violations for 60 passes. Detailed
+# routing must end with none.
 for {set attempt 1} {1} {incr attempt} {
     set output ""
     # tee takes the command as a list and substitutes nothing itself
     if {![catch {tee -variable output [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]} message]} {
+        set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+        if {![llength $counts]} {
+            error "ECO: detailed routing printed no count of violations"
+        }
+        if {[lindex $counts end] != 0} {
+            error "ECO: detailed routing left [lindex $counts end] violations ($::env(REPORTS_DIR)/eco_drc.rpt)"
+        }
         break
     }
     if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
@@ -183,6 +193,7 @@ for {set attempt 1} {1} {incr attempt} {
         error "ECO: DRT-1231 names $inst_name, which is not in the database"
     }
     puts "ECO: DRT-1231 at $inst_name/$pin_name, its cell's nets are routed again"
+    global_route -start_incremental
     set changed [dict create]
     add_nets $inst
     dict for {name net} $changed {
@@ -191,6 +202,7 @@ for {set attempt 1} {1} {incr attempt} {
             odb::dbWire_destroy $wire
         }
     }
+    global_route -end_incremental
 }
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
