@@ -441,7 +441,7 @@ Functional hold repaired with 10 ps came out of routing at +4.0 ps in ``route-2`
 
 Every session that reads extracted parasitics reads them before the SDC, whose port budgets are taken from the clock arrivals: read the other way round, as the ECO did up to ``route-4``, the ports were timed from the register whose arrival is nearest the mean without wires. On ``route-4``'s database that put 951 port paths at up to -23.6 ps in the ECO's view, where sign-off saw 288 at up to -12.5 ps.
 
-The ECO places its new buffers and resized cells while every other cell stays locked. The nets of the new, resized and moved cells and of every cell that abuts them then lose their wires and are routed again, because a new cell can take the access points of a neighbour's pin. On ``route-2``, where only the changed nets were routed again, the ECO inserted 410 buffers and detailed routing stopped at DRT-1231, a pin without an access point on a net that the ECO had not touched. If detailed routing still reports a pin without an access point, the nets of that pin's cell are routed again, with at most three runs of detailed routing in all.
+The ECO places its new buffers and resized cells while every other cell stays locked. The nets of the new, resized and moved cells and of every cell that abuts them then lose their wires and are routed again, because a new cell can take the access points of a neighbour's pin. On ``route-2``, where only the changed nets were routed again, the ECO inserted 410 buffers and detailed routing stopped at DRT-1231, a pin without an access point on a net that the ECO had not touched. If detailed routing still reports a pin without an access point, the nets of that pin's cell lose their wires, get a new global route and are routed again, with at most three runs of detailed routing in all; and the ECO fails unless detailed routing ends with no violation. In ``route-5`` the first such retry, without the new global route, stayed at 1,953 violations for 60 passes (``runs/route-5.rst``).
 
 Verification
 ------------

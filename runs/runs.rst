@@ -23,6 +23,8 @@ rate-switch-2  netlist simulation                                               
 route-3        GDS                 22.8            0               -16.3          0         0    16,845      ``route-3.rst``
 cts-6          clock tree                                                                                    ``cts-6.rst``
 route-4        GDS                 39.2            0               -12.5          0         0    16,841      ``route-4.rst``
+eco-1          ECO on route-4      40.3            0               9.4                                       ``eco-1.rst``
+route-5        ECO (not ended)     45.3            0               3.3            0                          ``route-5.rst``
 =============  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
 
 ``check-floorplan.rst`` records the floorplan check failing on a bad input. ``place.png`` is the
@@ -50,8 +52,13 @@ fill.
 ``release-1.0.rst`` records the release run: ``make signoff`` and ``signoff run --release`` on route-3,
 and the second DRC draw.
 
-cts-6          clock tree                                                                                    ``cts-6.rst``
-estimates of single trees and repairs, recorded in ``cts-6.rst``. route-4's figures are sign-off's (``signoff-4.rst``): setup at the slow
-corner over every mode, hold the worst over every mode at both corners (288 port paths into D pins in
-shift at the fast corner), DRC the markers of rules that stock blocks do not break, and the area
-``check_area``'s cells and macros without fill.
+cts-6 has no figures in the table: its trials are estimates of single trees and repairs, recorded in
+``cts-6.rst``. route-4's figures are sign-off's (``signoff-4.rst``): setup at the slow corner over every
+mode, hold the worst over every mode at both corners (288 port paths into D pins in shift at the fast
+corner), DRC the markers of rules that stock blocks do not break, and the area ``check_area``'s cells and
+macros without fill.
+
+eco-1's figures are sign-off's slack check on its second round (``eco-1.rst``): setup at the slow corner
+and hold at both corners over every mode. route-5's figures are sign-off's slack check on its
+routed database before the ECO, which did not end (``route-5.rst``), with the overflow of its global
+route.

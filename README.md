@@ -6,7 +6,9 @@ The block is flat: it has no hardened partition, so flat timing across a hierarc
 
 ![routed block](runs/route.png)
 
-The design is not signed off. The picture shows the routed block of run `route-4`, the closure run after release 1.0, with the 20 landing macros in two tiers above the receive band and the tag table at the north-west corner. Its database was built by `make signoff` from a clean checkout of `3e6299e`; the whole sign-off run and every own check ran on it at `cd6e31d`, which changed only `signoff/pending` (`runs/route-4.rst`). The sign-off run (`signoff-4`) ends `SIGNOFF FAIL rra (not signed off): 25 passed; failed: electrical; open: slack`. Two misses are open, each in `signoff/pending` with its figure: shift-mode hold on 288 port paths into scan flops' D pins at the fast corner (-12.5 ps worst) and on 14 at the typical corner (-4.1 ps), and Liberty's slew limit on 19 pins (338.4 ps worst against 320 ps), new in `route-4`.
+The design is not signed off. The picture shows the routed block of run `route-4`, the last closing run that was judged whole, with the 20 landing macros in two tiers above the receive band and the tag table at the north-west corner. Its database was built by `make signoff` from a clean checkout of `3e6299e`; the whole sign-off run and every own check ran on it at `cd6e31d`, which changed only `signoff/pending` (`runs/route-4.rst`). The sign-off run (`signoff-4`) ends `SIGNOFF FAIL rra (not signed off): 25 passed; failed: electrical; open: slack`. Two misses are open, each in `signoff/pending`: shift-mode hold on 288 port paths into scan flops' D pins at the fast corner (-12.5 ps worst) and on 14 at the typical corner (-4.1 ps), and Liberty's slew limit on 19 pins (338.4 ps worst against 320 ps).
+
+The flow now holds a fourth attempt on the first and a first attempt on the second (from `6b98dc3` to `97aa9b2`). Its closing run `route-5` did not end (`runs/route-5.rst`): its ECO met DRT-1231 and its retry did not converge within the session. `signoff run --only slack,electrical` on `route-5`'s routed database before the ECO passed both (54 of 54 and 19 of 19 items; setup +45.3 ps, hold +3.3 ps over every mode and corner), so the tree-stage half of the change met both misses on that database; but that database is an intermediate of the flow, not what `make final` at `97aa9b2` ends in, and no other check ran on it. On `route-4`'s database the ECO alone left shift-mode hold at +9.4 ps and one slew miss that only a new tree removes (`runs/eco-1.rst`).
 
 The RTL was frozen at `b5170f4` and has changed since only at `bff9c0f`, where the receive ports' tag fifo is written entry by entry for the RTL comparison of `signoff-2`. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -58,8 +60,8 @@ Closed earlier, in `route-3` against `route-2`: static IR drop (3.19% to 1.54%),
 
 Open, each in `signoff/pending`:
 
-- Shift-mode hold on port paths into scan flops' D pins, -12.5 ps at FF on 288 endpoints and -4.1 ps at TT on 14, all DFI inputs into the receive registers. In shift every port is timed against the mean `scan_clk` arrival, and the one wire of the scan leg from the port's buffers to the two channel roots came out of routing 17 and 25 ps slower than in `route-3` (52.5 and 75.0 ps at FF), while the trees below the roots are within 1 ps. The tree stage repaired these paths on estimates and the ECO leaves functional inputs' paths into D pins alone, because it does not see their functional budget. This class has had three attempts: the tree-stage shift repair in one pass (`cts-5`'s first trial, stopped by the functional check), its two passes with the ECO (`route-3`), and the leaf split with the reset paths in the ECO (`route-4`); its best figure is `route-4`'s -12.5 ps (`route-3`: -16.3 ps on one endpoint). Next: let the ECO repair the port paths whose functional setup has room, read in a session of its own with the flow SDC, and check functional setup after it.
-- Liberty's slew limit, new in `route-4` (first seen, no attempt yet): 18 pins at FF on `net16787`, which one `BUFx24` drives to 66 loads of `g_sub[2].u_rx.window_select_q[0]` over 100 um (338.4 ps worst; the same net of `route-3` stayed under the limit), and at SS the `scan_mode` select at channel 1's root (331.5 ps; 300.8 ps in `route-3`), which one `INVx11` drives to the four clock roots and which no repair sizes because every mode holds it constant. Next: a slew repair in the ECO on the extracted parasitics, and a repeater for the far roots on the `scan_mode` select in the tree stage.
+- Shift-mode hold on port paths into scan flops' D pins, -12.5 ps at FF on 288 endpoints and -4.1 ps at TT on 14 in `route-4`, all DFI inputs into the receive registers. In shift every port is timed against the mean `scan_clk` arrival, and the one wire of the scan leg from the port's buffers to the two channel roots came out of routing 17 and 25 ps slower than in `route-3` (52.5 and 75.0 ps at FF), while the trees below the roots are within 1 ps. Three attempts were closed by runs: the tree-stage shift repair in one pass (`cts-5`'s first trial, stopped by the functional check), its two passes with the ECO (`route-3`), and the leaf split with the reset paths in the ECO (`route-4`); the best figure of a closing run is `route-4`'s -12.5 ps. The fourth attempt (`runs/eco-1.rst`, `runs/route-5.rst`): those inputs have 440 ps or more of functional setup, so the tree stage gives their paths 30 ps of hold margin, and the ECO, which now measures each input's functional setup on the routed database and reads the extraction before the SDC (read the other way round, it had timed the ports from another register), delays them too, in two rounds; a functional setup repair with the delay cells held follows the tree stage's shift passes. On `route-4`'s database the ECO alone gave +9.4 ps; on `route-5`'s routed database before its ECO, sign-off's slack check passed with +3.3 ps. The closing run did not end, because its ECO's DRT-1231 retry did not converge.
+- Liberty's slew limit, new in `route-4`: 18 pins at FF on `net16787`, which one `BUFx24` drives to 66 loads of `g_sub[2].u_rx.window_select_q[0]` over 100 um (338.4 ps worst), and at SS the `scan_mode` select at channel 1's root (331.5 ps), which one `INVx11` drove 190 um to the far roots and which no repair sizes because every mode holds it constant. First attempt: the ECO repairs slew to 90% of the limit on the extracted parasitics, in a second round too, since a first round of 1,430 cells on `route-4`'s database routed 4,898 nets again and left one 60-load net at 346.3 ps; each root takes the inverted select from an `INVx2` beside it. On `route-4`'s database the ECO left the `scan_mode` pin alone (331.8 ps at SS), as its slew repair does not take constant nets; on `route-5`'s routed database, with the local inverters and before its ECO, sign-off's electrical check passed all 19 items. The closing run did not end.
 
 ## Release 1.0
 
@@ -71,8 +73,9 @@ Release 1.0 (tag `v1.0`) is the database of `route-3`: the routed block and its 
 - No timing check ends at the enable pins of the clock muxes' merge cells. The mode SDCs hold those enables constant, so sign-off sees each rate's steady state and not the switch. The 200-switch simulation, on the RTL and on the routed netlist at zero delay, shows the handshake but not the pulse that the cells' delays make. In `route-2` the enable flops on `mema_clk` took their clock through 14 buffers against 2 or 3 into the merge cells (`runs/rate-switch-2.rst`).
 - The crossings check does not see the four mux-state synchronizer crossings from the clock muxes' enables to the ring node, because the case analysis makes those nets constant. They are covered by the rate-switch simulation only.
 - In shift every port is timed against the mean arrival of `scan_clk` over all registers. Port paths into scan flops' D pins keep their hold checks although the shift does not observe those pins, and the flow fixes them with delay cells.
-- The ECO's retry on DRT-1231 (a pin without access point) has not been exercised: in `route-3` and `route-4` the ECO routed without it.
-- Long nets that no repair sees on routed parasitics: the scan leg from the port's buffers to the two channel roots changed by 17 to 25 ps of delay between `route-3` and `route-4` with no change to the trees, and a 66-load select net crossed Liberty's slew limit. The flow repairs slew and timing on placement and global-route estimates, and the ECO repairs shift hold only.
+- The ECO's retry on DRT-1231 (a pin without access point) was first exercised in `route-5`, at `u_packer.flit_data[249]/SE`, and failed: it routed the stripped nets without a new global route and stayed at 1,953 violations, and the ECO wrote its database regardless. From `97aa9b2` the retry gives those nets a new global route and the ECO fails unless detailed routing ends clean; in `route-5`'s second start that retry had 35,451 violations after its first pass when the run was stopped, so it is not shown to converge. The ECO also pads every shift hold path under its 10 ps margin, so on a database that already passes, as `route-5`'s did, it can only add risk. The ECO's neighbour rule takes only cells in the same row within 0.1 um of a new cell, and the flop whose pin lost its access was not among them.
+- The scan leg from the port's buffers to the two channel roots changed by 17 to 25 ps of delay between `route-3` and `route-4` with no change to the trees. The tree stage's 30 ps margin on the port paths with functional room covers that on estimates; inputs with less than 200 ps of functional setup (103 of 1,516 on `route-5`'s routed database, among them `flit_ready`, `sched_ready`, `sched_flush_done` and `req_valid`) keep 10 ps there and get no delay cell from the ECO, so their shift-mode hold rests on placement estimates.
+- The ECO repairs slew on extracted parasitics, but not on nets that every mode holds constant, such as the `scan_mode` select, and its second round is the last: a net that the second round routes again is not measured before the final report.
 - Placement runs up to `place-4` were repaired against a blanket 640 ps bound on every memory-clock path, which the scan swap used to leave in the flow's SDC (`doc/constraints.rst`).
 
 ## Documents
@@ -89,7 +92,7 @@ The project needs the tools installed on the build machine: the `signoff` comman
 |---|---|
 | `make ci` | the test command that CI runs: reference-model tests, the four-state check, the proof behind the shift exception and its bad input, `signoff run signoff/rra.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan check and its bad-input case, and `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS, the whole `signoff run` with `--record` into `runs/signoff.csv`, and every own check with its bad input; fails at the end if any step failed |
-| `make final` | synthesis, floorplan, power grid, placement, clock trees with the shift-mode hold repair and its functional check, global and detailed routing, fill, the shift-mode hold ECO and GDS in `build/flow` (`make place`, `cts`, `grt`, `route` stop earlier) |
+| `make final` | synthesis, floorplan, power grid, placement, clock trees with the shift-mode hold repair, the functional setup repair and their check, global and detailed routing, fill, two rounds of the slew and shift-mode hold ECO with the functional check after them, and GDS in `build/flow` (`make place`, `cts`, `grt`, `route` stop earlier) |
 | `make views` | the hand-off views of the final database in `build/views`, and their check |
 | `make check_clock_tree`, `check_gray_skew`, `check_area`, `check_vt` | the own checks of the final database (`CHECK_STAGE` names another), each with a `_bad_input` target |
 | `make scan`, `make scan_function` | the scan shift simulation of the final netlist; the proof that no scan flop observes D while SE is 1 |
@@ -97,4 +100,4 @@ The project needs the tools installed on the build machine: the `signoff` comman
 | `make xcheck`, `make model` | the four-state check, the Murphi models of the slot protocol |
 | `make timing`, `make congestion`, `make ir`, `make picture` | reports on a stage's database |
 
-`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `.ci/run` passed on clean checkouts of `d36fc39` (31 minutes, 6 threads, beside the own checks of `route-4`), `3e6299e` (32 minutes, 4 threads, beside the flow of `route-4`), `3b542ce` (25 minutes, 4 threads, beside a sign-off run) and `0363f34` (20 minutes, 8 threads alone), most of it in placement and the early sign-off run. In `route-4` the flow to GDS took 2 hours 38 minutes on 8 threads (71 minutes of detailed routing and 36 of ECO), the whole `signoff run` 32 minutes and the own checks about 50 minutes.
+`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `.ci/run` passed on clean checkouts of `a34f71e` (31 minutes, 6 threads, beside the detailed routing of `route-5`), `d36fc39` (31 minutes, 6 threads, beside the own checks of `route-4`), `3e6299e` (32 minutes, 4 threads, beside the flow of `route-4`), `3b542ce` (25 minutes, 4 threads, beside a sign-off run) and `0363f34` (20 minutes, 8 threads alone), most of it in placement and the early sign-off run. In `route-4` the flow to GDS took 2 hours 38 minutes on 8 threads (71 minutes of detailed routing and 36 of ECO), the whole `signoff run` 32 minutes and the own checks about 50 minutes.
