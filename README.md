@@ -8,7 +8,7 @@ The block is flat: it has no hardened partition, so flat timing across a hierarc
 
 The design is not signed off. The picture shows the routed block of run `route-4`, the last closing run that was judged whole, with the 20 landing macros in two tiers above the receive band and the tag table at the north-west corner. Its database was built by `make signoff` from a clean checkout of `3e6299e`; the whole sign-off run and every own check ran on it at `cd6e31d`, which changed only `signoff/pending` (`runs/route-4.rst`). The sign-off run (`signoff-4`) ends `SIGNOFF FAIL rra (not signed off): 25 passed; failed: electrical; open: slack`. Two misses are open, each in `signoff/pending`: shift-mode hold on 288 port paths into scan flops' D pins at the fast corner (-12.5 ps worst) and on 14 at the typical corner (-4.1 ps), and Liberty's slew limit on 19 pins (338.4 ps worst against 320 ps).
 
-The flow now holds a fourth attempt on the first and a first attempt on the second (from `6b98dc3` to `97aa9b2`). Its closing run `route-5` did not end (`runs/route-5.rst`): its ECO met DRT-1231 and its retry did not converge within the session. `signoff run --only slack,electrical` on `route-5`'s routed database before the ECO passed both (54 of 54 and 19 of 19 items; setup +45.3 ps, hold +3.3 ps over every mode and corner), so the tree-stage half of the change met both misses on that database; but that database is an intermediate of the flow, not what `make final` at `97aa9b2` ends in, and no other check ran on it. On `route-4`'s database the ECO alone left shift-mode hold at +9.4 ps and one slew miss that only a new tree removes (`runs/eco-1.rst`).
+The flow now holds a fourth attempt on the first and a first attempt on the second (from `6b98dc3` to `97aa9b2`). Its closing run `route-5` did not end (`runs/route-5.rst`): its ECO met DRT-1231, and its retry had not converged when the run was stopped for lack of time. `signoff run --only slack,electrical` on `route-5`'s routed database before the ECO passed both (54 of 54 and 19 of 19 items; setup +45.3 ps, hold +3.3 ps over every mode and corner), so the tree-stage half of the change met both misses on that database; but that database is an intermediate of the flow, not what `make final` at `97aa9b2` ends in, and no other check ran on it. On `route-4`'s database the ECO alone left shift-mode hold at +9.4 ps and one slew miss that only a new tree removes (`runs/eco-1.rst`).
 
 The RTL was frozen at `b5170f4` and has changed since only at `bff9c0f`, where the receive ports' tag fifo is written entry by entry for the RTL comparison of `signoff-2`. Later RTL changes need a reason from a report, a review or a failing test.
 
