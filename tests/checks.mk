@@ -1,5 +1,5 @@
 # own checks of a stage's database, for what sign-off does not measure
-OWN_CHECKS = check_clock_tree check_gray_skew check_area check_vt
+OWN_CHECKS = check_clock_tree check_gray_skew check_area check_vt check_names
 CHECK_THREADS ?= 4
 CHECK_CORNERS = slow fast
 
@@ -62,6 +62,11 @@ check_vt:
 	CHECK_ODB=$(CHECK_ODB) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) CHECK_REPORT=$(CHECK_REPORT) \
 		openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_vt.tcl
 
+check_names:
+	rm -f $(CHECK_REPORT) && mkdir -p $(dir $(CHECK_REPORT))
+	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=$(CHECK_REPORT) \
+		openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_names.tcl
+
 # each check must fail on a bad input, and its report must name the item that was spoiled
 check_clock_tree_bad_input:
 	$(ORFS) run NUM_CORES=$(CHECK_THREADS) RUN_SCRIPT=$(CURDIR)/tests/cases/check_clock_tree_delayed_clock.tcl \
@@ -96,3 +101,12 @@ check_vt_bad_input:
 	if $(CHECK_MAKE) check_vt CHECK_ODB=$(FLOW_WORK)/slvt_swap.odb CHECK_REPORT=$(CHECK_REPORT); then \
 		echo "check_vt passed an SLVT share over its bound"; exit 1; fi
 	grep -q "^SLVT share.*FAIL" $(CHECK_REPORT) || { echo "check_vt failed, but not on the SLVT share"; exit 1; }
+
+check_names_bad_input:
+	mkdir -p $(FLOW_WORK)
+	CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(FLOW_WORK)/name_clash.odb \
+		openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/check_names_clash.tcl
+	if $(CHECK_MAKE) check_names CHECK_ODB=$(FLOW_WORK)/name_clash.odb CHECK_REPORT=$(CHECK_REPORT); then \
+		echo "check_names passed an instance named like a net"; exit 1; fi
+	grep -q "^FAIL instance named like a net: $$(cat $(FLOW_WORK)/name_clash.odb.name)$$" $(CHECK_REPORT) || { \
+		echo "check_names failed, but not on the renamed instance"; exit 1; }

@@ -52,7 +52,7 @@ ci:
 SIGNOFF_RUN_CORES ?= 8
 SIGNOFF_OWN = check_floorplan check_floorplan_bad_input \
 	check_clock_tree check_clock_tree_bad_input check_gray_skew check_gray_skew_bad_input \
-	check_area check_area_bad_input check_vt check_vt_bad_input scan scan_function scan_function_bad_input \
+	check_area check_area_bad_input check_vt check_vt_bad_input check_names check_names_bad_input scan scan_function scan_function_bad_input \
 	xcheck rate_switch rate_switch_netlist views views_check_bad_input
 
 .PHONY: signoff

@@ -76,7 +76,7 @@ Release 1.0 (tag `v1.0`) is the database of `route-3`: the routed block and its 
 - The crossings check does not see the four mux-state synchronizer crossings from the clock muxes' enables to the ring node, because the case analysis makes those nets constant. They are covered by the rate-switch simulation only.
 - In shift every port is timed against the mean arrival of `scan_clk` over all registers. Port paths into scan flops' D pins keep their hold checks although the shift does not observe those pins, and the flow fixes them with delay cells.
 - The ECO's retry on DRT-1231 (a pin without access point) is not shown to converge: in `route-5` the retry without new global routes stayed at 1,953 violations, and the one with them had 35,451 after its first pass when the run was stopped. From `ea30374` a round repairs only a database that misses in sign-off's terms, and a round whose detailed routing does not end clean keeps the database from before it (named in `eco_kept.txt`), so a miss it could not mend goes on to sign-off. Once it repairs, it pads every shift hold path under its 10 ps margin, and its neighbour rule takes only cells in the same row within 0.1 um of a new cell.
-- No flow step checks that cells and nets have distinct names; `route-6`'s clash was found by the sign-off run, after routing.
+- No flow step stops on a cell named like a net; `route-6`'s clash was found by the sign-off run, after routing. The own check `make check_names` (instances against nets in a stage's database) reads it after the flow: on `route-6`'s final database it fails on the four `scan_mode_n_*` cells, and on the global-routed database of `route-8` it passes (86,544 instances, 84,267 nets).
 - The scan leg from the port's buffers to the two channel roots changed by 17 to 25 ps of delay between `route-3` and `route-4` with no change to the trees. The tree stage's 30 ps margin on the port paths with functional room covers that on estimates; inputs with less than 200 ps of functional setup (103 of 1,516 on `route-5`'s routed database, among them `flit_ready`, `sched_ready`, `sched_flush_done` and `req_valid`) keep 10 ps there and get no delay cell from the ECO, so their shift-mode hold rests on placement estimates.
 - The ECO repairs slew on extracted parasitics, but not on nets that every mode holds constant, such as the `scan_mode` select, and its second round is the last: a net that the second round routes again is not measured before the final report.
 - Placement runs up to `place-4` were repaired against a blanket 640 ps bound on every memory-clock path, which the scan swap used to leave in the flow's SDC (`doc/constraints.rst`).
@@ -97,7 +97,7 @@ The project needs the tools installed on the build machine: the `signoff` comman
 | `make signoff` | the flow to GDS, the whole `signoff run` with `--record` into `runs/signoff.csv`, and every own check with its bad input; fails at the end if any step failed |
 | `make final` | synthesis, floorplan, power grid, placement, clock trees with the shift-mode hold repair, the functional setup repair and their check, global and detailed routing, fill, two rounds of the slew and shift-mode hold ECO (each repairs only where a shift hold endpoint is under 0 ps or a pin over Liberty's slew or capacitance limit) with the functional check after them, and GDS in `build/flow` (`make place`, `cts`, `grt`, `route` stop earlier) |
 | `make views` | the hand-off views of the final database in `build/views`, and their check |
-| `make check_clock_tree`, `check_gray_skew`, `check_area`, `check_vt` | the own checks of the final database (`CHECK_STAGE` names another), each with a `_bad_input` target |
+| `make check_clock_tree`, `check_gray_skew`, `check_area`, `check_vt`, `check_names` | the own checks of the final database (`CHECK_STAGE` names another), each with a `_bad_input` target |
 | `make scan`, `make scan_function` | the scan shift simulation of the final netlist; the proof that no scan flop observes D while SE is 1 |
 | `make rate_switch`, `make rate_switch_netlist` | the 200-switch simulation on the RTL, and on the final routed netlist with the cells' Liberty functions (`RATE_SWITCH_DATABASE` names another database) |
 | `make xcheck`, `make model` | the four-state check, the Murphi models of the slot protocol |
