@@ -89,7 +89,13 @@ global_route -start_incremental
 # estimates, reached 338.4 ps at its far loads against 320 ps.
 report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# hold is padded only where a shift hold endpoint misses: in route-9 a round for 29 slew pins on five
+# nets padded 304 endpoints that met hold as well, and its 1,356 nets to route again met DRT-1231
+if {$hold_misses > 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} else {
+    puts "ECO: no shift hold endpoint under 0 ps, so no hold repair"
+}
 
 # only the new and resized cells move: every other cell is locked while they are legalised
 set locked {}
@@ -163,6 +169,20 @@ proc add_nets {inst} {
 foreach inst [concat $touched $neighbours] {
     add_nets $inst
 }
+# the cells that an earlier session of this round named in DRT-1231 lose their nets' wires too
+set no_access {}
+if {[file exists $::env(ECO_ACCESS_FILE)]} {
+    set record [open $::env(ECO_ACCESS_FILE)]
+    set no_access [split [string trim [read $record]] \n]
+    close $record
+}
+foreach inst_name $no_access {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "ECO: $::env(ECO_ACCESS_FILE) names $inst_name, which is not in the database"
+    }
+    add_nets $inst
+}
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -180,53 +200,41 @@ puts "ECO: $added cells added ($added_masters), [llength $neighbours] neighbours
 global_route -end_incremental
 set_propagated_clock [all_clocks]
 
-# A pin that still has no access point names its cell, whose nets lose their wires and get a global
-# route again, and detailed routing starts again. Those nets need new guides: in route-5's first ECO the
-# retry routed them without, and detailed routing stayed at 1,953 violations for 60 passes. Detailed
-# routing must end with none; where it does not, or a third DRT-1231 stops it, this round writes
-# nothing, and the database from before the round goes on to the final report and to sign-off, which
-# judge it. The log and REPORTS_DIR/eco_kept.txt say so.
-set failed ""
-for {set attempt 1} {1} {incr attempt} {
-    set output ""
-    # tee takes the command as a list and substitutes nothing itself
-    if {![catch {tee -variable output [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]} message]} {
-        set counts [regexp -all -inline {Number of violations = (\d+)} $output]
-        if {![llength $counts]} {
-            error "ECO: detailed routing printed no count of violations"
-        }
-        if {[lindex $counts end] != 0} {
-            set failed "detailed routing left [lindex $counts end] violations ($::env(REPORTS_DIR)/eco_drc.rpt)"
-        }
-        break
-    }
+# Detailed routing must end with no violation. A pin without access point (DRT-1231) stops it, and a
+# retry in the same session does not start from the routed block: in route-9 it had 35,745 violations
+# after its first pass, as many as a route of the whole block from its guides (33,925), and then stayed
+# at 2,095 for 55 passes. So the cell that
+# DRT-1231 names is added to ECO_ACCESS_FILE and this session writes nothing; the flow starts the round
+# again in a new session from the same database, which routes that cell's nets again too, for at most
+# three sessions. Where routing leaves violations, or the third session meets DRT-1231, this round
+# writes nothing, and the database from before it goes on to the final report and to sign-off, which
+# judge it; the log and REPORTS_DIR/eco_kept.txt say so.
+set output ""
+# tee takes the command as a list and substitutes nothing itself
+if {[catch {tee -variable output [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]} message]} {
     if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
         error "ECO: detailed routing failed: $message"
     }
-    if {$attempt == 3} {
-        set failed "detailed routing stopped with DRT-1231 for the third time, at $inst_name/$pin_name"
-        break
-    }
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        set inst_name [string map {\\ {}} $inst_name]
+        set inst [$block findInst $inst_name]
     }
     if {$inst eq "NULL"} {
         error "ECO: DRT-1231 names $inst_name, which is not in the database"
     }
-    puts "ECO: DRT-1231 at $inst_name/$pin_name, its cell's nets are routed again"
-    global_route -start_incremental
-    set changed [dict create]
-    add_nets $inst
-    dict for {name net} $changed {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
+    set record [open $::env(ECO_ACCESS_FILE) a]
+    puts $record [$inst getName]
+    close $record
+    puts "ECO: DRT-1231 at $inst_name/$pin_name; this session writes nothing, and the next one routes that cell's nets again"
+    exit 3
 }
-if {$failed ne ""} {
+set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+if {![llength $counts]} {
+    error "ECO: detailed routing printed no count of violations"
+}
+if {[lindex $counts end] != 0} {
+    set failed "detailed routing left [lindex $counts end] violations ($::env(REPORTS_DIR)/eco_drc.rpt)"
     set record [open $::env(REPORTS_DIR)/eco_kept.txt a]
     puts $record "$::env(RUN_LOG_NAME_STEM): $failed; the database from before this round is kept"
     close $record

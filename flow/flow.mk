@@ -87,14 +87,29 @@ ECO_SLEW_MARGIN ?= 10
 ECO_PORT_SETUP_ROOM ?= 200
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PORT_SETUP_ROOM=$(ECO_PORT_SETUP_ROOM)
+# one ECO round: a session that meets DRT-1231 names the cell in STEM_no_access.txt and writes nothing,
+# and the round starts again from the same database, at most three sessions; any other stop fails
+define eco_round
+	rm -f $(FLOW_REPORTS)/$(1)_no_access.txt
+	for attempt in 1 2 3; do \
+		stem=$(1)$$(test $$attempt = 1 || echo _try$$attempt); \
+		if $(ECO_RUN) RUN_LOG_NAME_STEM=$$stem ECO_ACCESS_FILE=$(abspath $(FLOW_REPORTS))/$(1)_no_access.txt; then \
+			break; fi; \
+		named=$$(cat $(FLOW_REPORTS)/$(1)_no_access.txt 2>/dev/null | wc -l); \
+		if test "$$named" != $$attempt; then echo "ECO: $$stem stopped"; exit 1; fi; \
+		if test $$attempt = 3; then \
+			echo "$(1): detailed routing met DRT-1231 in three sessions; the database from before this round is kept" \
+				| tee -a $(FLOW_REPORTS)/eco_kept.txt; fi; \
+	done
+endef
 .PHONY: final_steps
 final_steps:
 	rm -f $(FLOW_REPORTS)/eco_kept.txt
 	$(ORFS) do-finish
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_room.tcl RUN_LOG_NAME_STEM=6_0_eco_room
-	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco
+	$(call eco_round,6_0_eco)
 	$(ORFS) do-6_report
-	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_2
+	$(call eco_round,6_0_eco_2)
 	$(ORFS) do-6_report do-gds
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_check.tcl RUN_LOG_NAME_STEM=6_2_setup_check \
 		SETUP_CHECK_ODB=6_final.odb SETUP_CHECK_SPEF=6_final.spef SETUP_CHECK_RECORD=eco_functional_slack.txt
