@@ -37,6 +37,20 @@ if [ -f "$stamps/$name.key" ] && [ "$(cat "$stamps/$name.key")" = "$key" ]; then
     exit 0
 fi
 
+# under make -n the command only prints what it would do, so nothing is stamped: MAKEFLAGS then starts
+# with the single-letter flags, n among them (a stage once got the key of a dry run)
+case "${MAKEFLAGS:-}" in
+    -* | " "* | "") ;;
+    *)
+        case "${MAKEFLAGS%% *}" in
+            *n*)
+                "$@"
+                exit 0
+                ;;
+        esac
+        ;;
+esac
+
 rm -f "$stamps/$name.key"
 "$@"
 echo "$key" > "$stamps/$name.key"
