@@ -28,10 +28,11 @@ route-5        ECO (not ended)     45.3            0               3.3          
 route-6        GDS                 45.3            0               3.3            0         0    16,999      ``route-6.rst``
 route-7        detailed (stopped)                                                 0                          ``route-7.rst``
 route-8        global route                                                       0                          ``route-7.rst``
+route-9        GDS                 31.7            0               3.4            0         0    16,995      ``route-9.rst``
 =============  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
 
 ``check-floorplan.rst`` records the floorplan check failing on a bad input. ``place.png`` is the
-placement of place-4, ``route.png`` the routed block of route-1, both made by ``make picture``.
+placement of place-4, ``route.png`` the routed block of route-9, both made by ``make picture``.
 ``own-checks-1.rst`` records each own check failing on its bad input.
 
 route-1's figures are sign-off's (``signoff-1.rst``): setup at the slow corner over every mode with
@@ -71,3 +72,8 @@ worst over every mode at both corners (a shift-mode chain link at the fast corne
 rules that stock blocks do not break, and the area ``check_area``'s cells and macros without fill.
 route-7 was stopped in detailed routing and route-8 ended at global routing; only the overflow of their
 global routes is given.
+
+route-9's figures are sign-off's (``signoff-9.rst``): setup at the slow corner over every mode, hold the
+worst over every mode at both corners (a path into the tag table's read address at the fast corner), DRC
+the markers of rules that stock blocks do not break, and the area ``check_area``'s cells and macros
+without fill. Its ECO met DRT-1231 and kept the routed database (``route-9.rst``).
