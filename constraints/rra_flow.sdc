@@ -24,3 +24,9 @@ foreach clock {core_clk mema_clk memb_clk ring_clk} {
     set_output_delay {*}$outside -max 0 -add_delay [get_ports {scan_out[*]}]
     set_output_delay {*}$outside -min 0 -add_delay [get_ports {scan_out[*]}]
 }
+
+# at most 32 loads a net, for the flow's repairs only (sign-off's modes set no fanout limit): in route-9
+# five data nets of 54 to 71 loads, kept 20% under Liberty's slew limit on placement and global-route
+# estimates, reached 342.3 ps against 320 ps once routed (wire resistance on their long lower-metal
+# trees); split into smaller nets, each tree is shorter
+set_max_fanout 32 [current_design]
