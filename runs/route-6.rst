@@ -113,4 +113,6 @@ check                       result  figures
 ==========================  ======  ============================================================
 
 Every ``_bad_input`` case that ran failed as it must. The second DRC draw (``--seed 2``) was not run
-on this database, since its sign-off run had failed already.
+with this run. It was run later, by ``signoff run signoff/rra.toml --only drc --seed 2`` with an
+output folder of its own, on this run's GDS: ``PASS drc``, 31,039 markers in 17 rules that stock blocks
+break too, in another 59 of the die's 294 windows (against 31,554 in 18 rules in the default draw).

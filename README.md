@@ -6,64 +6,64 @@ The block is flat: it has no hardened partition, so flat timing across a hierarc
 
 ![routed block](runs/route.png)
 
-The design is not signed off. The picture shows the routed block of run `route-6`, the last closing run, with the 20 landing macros in two tiers above the receive band and the tag table at the north-west corner. `route-6` is `make signoff` from a clean checkout of `ea30374`, with the whole sign-off run and every own check (`runs/route-6.rst`, `runs/signoff-6.rst`). Its sign-off run ends `SIGNOFF FAIL rra (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, clocks`.
+The design is not signed off. The picture shows the routed block of run `route-9`, the last closing run whose sign-off ended, with the 20 landing macros in two tiers above the receive band and the tag table at the north-west corner. `route-9` is `make signoff` from a clean checkout of `68af0a6`, with the whole sign-off run and every own check (`runs/route-9.rst`, `runs/signoff-9.rst`). Its sign-off run ends `SIGNOFF FAIL rra (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`.
 
-- The two misses of `route-4` are met in it: `slack` passes 54 of 54 items (shift-mode hold +3.3 ps at FF, setup +45.3 ps) and `electrical` 19 of 19.
-- Seven checks ended in errors, and `parasitics` failed, for one fault of the tree stage from `6b98dc3`: the four local `scan_mode` inverters were cells named like their own nets (`scan_mode_n_0` to `_3`), so the written netlist cannot be read (`Cannot add cell ... because a signal with the same name was already created`), and the SPEF's nodes of those nets read as the cells' pins. The own checks `scan` and `rate_switch_netlist` failed to compile the netlist for the same reason. These checks give no verdict on the design in `route-6`; they passed in `route-4`. `f04b25f` names the cells apart.
-- `clocks` fails on 15 clock pins of channel 0's leaf 26 at TT, 82.971 ps against 60 ps, and the own check `check_clock_tree` on channel 0's skew, 81.6 to 96.1 ps against 80 ps. The tree and the cells' places are those of `route-4` (60.3 to 77.1 ps); detailed routing laid leaf 26 and two trunk wires with more resistance. Leaf 26's sinks span 52.3 um, under the 55 um at which the tree stage cut a spread leaf in two. `fe53212` lowers that bound to 45 um, and `530a9c4` adds a rule of twice the width and spacing on M4 to M7 for every clock net (`CLOCK_NDR`), off by default after the trial `route-7`.
+- The misses of `route-6` are met in it: the netlist is readable again, so `rtl`, `structure`, `crossings`, `equiv`, `power`, `ir`, `gatesim` and `parasitics` pass and the own checks `scan` and `rate_switch_netlist` compile and pass; `clocks` passes 27 of 27 (worst clock-pin slew 42.193 ps at TT, from 82.971 ps on channel 0's leaf 26); `check_clock_tree` reads channel 0's skew at 64.1 to 73.5 ps (81.6 to 96.1 ps in `route-6`).
+- `slack` passes 54 of 54 (setup +31.7 ps at SS, hold +3.4 ps at FF; shift hold +13.4 ps at TT, +27.7 ps at SS).
+- `electrical` fails on Liberty's 320 ps slew limit: 29 pins at FF (worst 342.3 ps at `_067873_/B2`), 11 at SS (327.5 ps) and 8 at TT (324.9 ps), in every mode, all loads of five data nets of 54 to 71 loads that the flow had buffered 20% under the limit on estimates. The ECO saw the same pins and put in 5 buffers, but its detailed routing met DRT-1231 (`u_packer.flit_data[249]$_DFFE_PP_/SE` without an access point, a cell that the round did not touch) and its retry did not end clean, so the round kept the routed database and it went to sign-off unrepaired.
 
-The trial `route-7` of the three changes at `f04b25f` was stopped in detailed routing (`runs/route-7.rst`): with the clock-net rule the router's second pass took 48 minutes against 19 and left 7,415 violations against 5,293, so it could not reach sign-off in the time left. The rule is now off by default; the 45 um bound and the names stay. The flow as it stands was taken to global routing in `route-8` (leaf 26 cut in two, the tree stage's check passed, no overflow) and no further, so no routed database and no closing run has judged the fixes.
+Since `route-9`: the ECO retries a round that meets DRT-1231 in a new session that also routes the named cell's nets again (`207f555`), `make -n` no longer stamps a stage as built (`5c5773d`), `make signoff` runs the own check `check_names` (`57845d4`), and the flow's SDC limits every net to 32 loads, so that placement and global-route repair split the nets whose routed slew broke the limit (`e158c89`). The closing run `route-10` at `e158c89` judges these; until its record lands, the figures below are those of `route-9`.
 
 The RTL was frozen at `b5170f4` and has changed since only at `bff9c0f`, where the receive ports' tag fifo is written entry by entry for the RTL comparison of `signoff-2`. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Status
 
-| target | limit | measured in `route-6` / `signoff-6` | check |
+| target | limit | measured in `route-9` / `signoff-9` | check |
 |---|---|---|---|
 | sustained return | at least 800 lines per 1000 core cycles (57.6 GB/s) | 800 (57.6 GB/s) | `signoff` bench |
 | read latency margin | at least 0 ps | 2,144 ps | `signoff` bench |
-| line and branch coverage | at least 90% | 100% lines, 100% branches | `signoff` coverage; in CI |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20, 5 survivors in `runs/bench.rst` | `signoff` mutants; in CI |
-| core clock, setup | 1,125 MHz at SS, 0.63 V, 100 C, 5% OCV | +45.3 ps | `signoff` slack |
-| memory clocks, ring and scan clocks, crossing bounds, setup | as constrained | met in every mode at every corner; shift +543.5 ps | `signoff` slack |
-| hold, functional modes | at least 0 at SS and FF | +3.3 ps worst (FF) | `signoff` slack |
-| hold, shift | at least 0 at SS and FF | +3.3 ps at FF, +12.7 ps at TT, +28.2 ps at SS; no port path into a D pin misses | `signoff` slack |
-| clock skew per tree, every mode | at most 80 ps | **channel 0: 81.6 ps (`ddr6400`, slow), 88.0 ps (`ddr4800`, slow), 96.1 ps (shift, slow), 92.7 ps (shift, fast)**; channel 1 at most 72.4 ps, core 56.9 ps, ring 8.5 ps | `make check_clock_tree` |
-| insertion | 350 ps core, 380 ps memory | 325.9 ps core, 360.5 ps memory (slow, late, with derates) | same |
-| DFI insertion match between rates | at most 25 ps | 13.0 ps | same |
-| Gray pointer arrival spread | at most 800 ps | 93.9 ps | `make check_gray_skew` |
-| slew, capacitance | Liberty's limits; clock pins at most 60 ps at TT | Liberty's limits met at every corner; **clock pins: 82.971 ps at TT on 15 pins of channel 0's leaf 26** | `signoff` electrical, clocks |
-| static IR drop | at most 2.5% per rail | not judged in `signoff-6` (netlist unreadable); 1.55% VDD in `signoff-4` | `signoff` ir |
-| DRC | no class beyond a stock block's | 0 beyond a stock block's in the default draw of 59 of 294 windows (31,554 markers in 18 rules that stock blocks break too); the second draw was not run | `signoff` drc |
-| LVS, antennas | clean | LVS 7 of 7 (no device extraction in the kit), 0 antenna violations | `signoff` lvs; flow |
-| RTL against netlist, equivalence, crossings, structure, gate-level simulation | every register matched; as listed | **not judged in `signoff-6`: the netlist could not be read**; all passed in `signoff-4` | `signoff` rtl, equiv, crossings, structure, gatesim |
-| parasitics | every loaded net extracted | **4 nets partial** (`scan_mode_n_0` to `_3`, the name clash) | `signoff` parasitics |
-| global-route overflow | none | none | `route-6` |
-| detailed-route violations | none | 0 after 9 passes; the ECO found nothing to repair | `route-6` |
+| line and branch coverage | at least 90% | passes 3 of 3; 100% lines, 100% branches in `signoff-6` (same RTL) | `signoff` coverage; in CI |
+| mutants | 26 of 30 and 14 of 20 | passes; 29 of 30 and 16 of 20, the 5 survivors of `runs/bench.rst` | `signoff` mutants; in CI |
+| core clock, setup | 1,125 MHz at SS, 0.63 V, 100 C, 5% OCV | +31.7 ps (`flit_ready` into `u_packer.skid_q[195]`) | `signoff` slack |
+| memory clocks, ring and scan clocks, crossing bounds, setup | as constrained | met in every mode at every corner | `signoff` slack |
+| hold, functional modes | at least 0 at SS and FF | +3.4 ps worst (FF, `u_arb.tag_read_slot[5]` into the tag table's read address) | `signoff` slack |
+| hold, shift | at least 0 at SS and FF | +3.4 ps at FF (the same path), +13.4 ps at TT, +27.7 ps at SS | `signoff` slack |
+| clock skew per tree, every mode | at most 80 ps | channel 0: 66.6 ps (`ddr6400`, slow), 69.2 ps (`ddr4800`, slow), 73.5 ps (shift, slow), 64.1 ps (shift, fast); channel 1 at most 64.7 ps, core 54.8 ps, ring 7.5 ps | `make check_clock_tree` |
+| insertion | 350 ps core, 380 ps memory | 335.9 ps core, 343.8 ps channel 0 (slow, late, with derates) | same |
+| DFI insertion match between rates | at most 25 ps | 22.7 ps | same |
+| Gray pointer arrival spread | at most 800 ps | 101.9 ps | `make check_gray_skew` |
+| slew, capacitance | Liberty's limits; clock pins at most 60 ps at TT | **slew: 29 pins over at FF (342.3 ps), 11 at SS (327.5 ps), 8 at TT (324.9 ps), limit 320 ps**; capacitance within; clock pins 42.193 ps at TT | `signoff` electrical, clocks |
+| static IR drop | at most 2.5% per rail | 1.52% (10.6 mV) | `signoff` ir |
+| DRC | no class beyond a stock block's | 0 beyond a stock block's in the default draw of 59 of 294 windows (31,628 markers in 18 rules that stock blocks break too); the second draw (`--seed 2`) on `route-6`'s GDS: 31,039 markers in 17 such rules, none beyond | `signoff` drc |
+| LVS | clean | 7 of 7 (no device extraction in the kit) | `signoff` lvs |
+| RTL against netlist, equivalence, crossings, structure, gate-level simulation | every register matched; as listed | all pass | `signoff` rtl, equiv, crossings, structure, gatesim |
+| parasitics | every loaded net extracted | 3 of 3 | `signoff` parasitics |
+| names in the database | no instance named like a net | none (179,654 instances with fill, 84,267 nets), run at `57845d4` on this database | `make check_names` |
+| global-route overflow | none | none | `route-9` |
+| detailed-route violations | none | 0 after the sixth pass; the ECO's repair could not be routed and was not kept | `route-9` |
 | die outline | `die_area_um2` at most 28,442 | 206.55 by 137.70 um, 28,441.9 um2 | `signoff` goals, `make check_area` |
 | utilization | at most 70% (routing) | 63.7% of the core, cells and macros, fill left out | `make check_area` |
 | SLVT share | at most 25% of cells | 5.6% | `make check_vt` |
-| scan shift | 16 chains, each bit out after exactly its chain's length | **not run in `route-6`: the netlist does not compile**; passed in `route-4` | `make scan` |
+| scan shift | 16 chains, each bit out after exactly its chain's length | passes; 16 chains, longest 1,032 flops | `make scan` |
 | control outputs after reset, four-state | none unknown | none unknown in 64 samples of 6 outputs | `make xcheck`, in CI |
-| rate-switch simulation | 200 switches under traffic, no phase under 625 ps, every line once and intact | RTL: shortest phase 625 ps at both muxes; **routed netlist: does not compile in `route-6`**, passed in `route-4` | `make rate_switch`, `make rate_switch_netlist` |
-| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all 15 written one corner a session and checked (25 items); shortest clock-to-output 182.5 ps fast against 327.6 ps slow; the netlist and SPEF views carry the `scan_mode_n_*` name clash, which the check does not read for; the Liberty views rest on typical-only register-file views and are estimates | `make views` |
-| power | reported | not reported in `signoff-6` (netlist unreadable); 201.65 mW in `signoff-4` | `signoff` power |
+| rate-switch simulation | 200 switches under traffic, no phase under 625 ps, every line once and intact | RTL and routed netlist: shortest phase 625 ps at both muxes | `make rate_switch`, `make rate_switch_netlist` |
+| hand-off views | GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC | all 15 written one corner a session and checked (25 items); shortest clock-to-output 182.5 ps fast against 328.3 ps slow; the Liberty views rest on typical-only register-file views and are estimates | `make views` |
+| power | reported | 202.59 mW | `signoff` power |
 
-The figures come from `make signoff` at `ea30374` (`runs/route-6.rst`, `runs/signoff-6.rst`) unless a row names another run.
+The figures come from `make signoff` at `68af0a6` (`runs/route-9.rst`, `runs/signoff-9.rst`) unless a row names another run.
 
 ## Closed and open
 
-Closed in `route-6`, each against its miss in `route-4`, met by the whole sign-off run of a closing run:
+Closed in `route-9`, each against its miss in `route-6`, met by the whole sign-off run of a closing run:
 
-- Shift-mode hold on port paths into scan flops' D pins: -12.5 ps at FF on 288 endpoints and -4.1 ps at TT on 14 in `route-4`, +3.3 ps at FF (a chain link) with no port path failing in `route-6`. The fourth attempt (`6b98dc3`, `c0ae71d`): the tree stage gives port paths into D pins 30 ps of hold margin where the input has 200 ps or more of functional setup, then repairs functional setup with the delay cells held. The ECO now repairs only what misses in sign-off's terms (`ea30374`), and found nothing on `route-6`'s database.
-- Liberty's slew limit: 18 pins at FF (338.4 ps) and the `scan_mode` select at SS (331.5 ps) in `route-4`, none in `route-6`. The first attempt: each clock root takes the inverted select from an `INVx2` beside it, and the ECO repairs slew on extracted parasitics where a pin is over the limit.
+- The netlist's name clash: the seven checks that could not read the netlist, `parasitics`, and the own checks `scan` and `rate_switch_netlist` pass (`f04b25f`, the local `scan_mode` inverters named apart). `check_names` now reads every final database for such a clash.
+- Clock-pin slew at TT on channel 0's leaf 26, 82.971 ps, now 42.193 ps worst over the block; channel 0's skew, 81.6 to 96.1 ps, now 64.1 to 73.5 ps. The tree stage cuts leaves that span more than 45 um (`fe53212`), leaf 26 among them.
 
-Closed earlier: clock-pin slew and channel 0's skew in `route-4` (now open again, below), shift hold from `core_rst_n` (`route-4`); static IR drop, the RTL comparison, channel 1's skew, shift hold at the chain heads, ring outputs and 145 port paths, and review case R2-5 (`route-3`).
+Closed earlier: shift-mode hold on port paths into scan flops' D pins (`route-6`), shift hold from `core_rst_n` (`route-4`); static IR drop, the RTL comparison, channel 1's skew, shift hold at the chain heads, ring outputs and 145 port paths, and review case R2-5 (`route-3`).
 
-Open, each in `signoff/pending`:
+Open, in `signoff/pending`:
 
-- The written netlist of `route-6` cannot be read, so `rtl`, `structure`, `crossings`, `equiv`, `power`, `ir` and `gatesim` ended in errors, `parasitics` failed on four nets, and the own checks `scan` and `rate_switch_netlist` did not compile. Cause: the tree stage's local `scan_mode` inverters were named like their nets (`6b98dc3`). Fixed in `f04b25f`; no closing run has judged the fix yet.
-- Clock-pin slew at TT, 82.971 ps on 15 pins of channel 0's leaf 26, and (an own check, not in `signoff/pending`) channel 0's skew, 81.6 to 96.1 ps. The first attempt on this return of both: leaves spanning more than 45 um are cut in two (`fe53212`), which cuts leaf 26. A rule of twice the width and spacing on every clock net (`530a9c4`) was tried in `route-7` with the bound, and stopped in detailed routing for its cost; it is off by default. Neither has been judged after routing.
+- Liberty's slew limit on five data nets of 54 to 71 loads (29 pins at FF, 342.3 ps, in `route-9`). First attempt: the ECO's slew repair on extracted parasitics, which met this class in `route-4` and had nothing to repair in `route-6`; in `route-9` it could not route its 5 buffers (DRT-1231 on an untouched cell). Second attempt (`207f555`): a round that meets DRT-1231 starts again in a new session from the same database and routes the named cell's nets again too, up to three sessions. A trial on `route-9`'s routed database met DRT-1231 at the same pin in its first session; its second session had passed that point (70% of the first pass, 129 violations) when the machine was shut down, so its outcome is not known. Third attempt (`e158c89`): at most 32 loads a net in the flow's repairs, at the cause; judged by `route-10`.
 
 ## Release 1.0
 
@@ -75,8 +75,9 @@ Release 1.0 (tag `v1.0`) is the database of `route-3`: the routed block and its 
 - No timing check ends at the enable pins of the clock muxes' merge cells. The mode SDCs hold those enables constant, so sign-off sees each rate's steady state and not the switch. The 200-switch simulation, on the RTL and on the routed netlist at zero delay, shows the handshake but not the pulse that the cells' delays make. In `route-2` the enable flops on `mema_clk` took their clock through 14 buffers against 2 or 3 into the merge cells (`runs/rate-switch-2.rst`).
 - The crossings check does not see the four mux-state synchronizer crossings from the clock muxes' enables to the ring node, because the case analysis makes those nets constant. They are covered by the rate-switch simulation only.
 - In shift every port is timed against the mean arrival of `scan_clk` over all registers. Port paths into scan flops' D pins keep their hold checks although the shift does not observe those pins, and the flow fixes them with delay cells.
-- The ECO's retry on DRT-1231 (a pin without access point) is not shown to converge: in `route-5` the retry without new global routes stayed at 1,953 violations, and the one with them had 35,451 after its first pass when the run was stopped. From `ea30374` a round repairs only a database that misses in sign-off's terms, and a round whose detailed routing does not end clean keeps the database from before it (named in `eco_kept.txt`), so a miss it could not mend goes on to sign-off. Once it repairs, it pads every shift hold path under its 10 ps margin, and its neighbour rule takes only cells in the same row within 0.1 um of a new cell.
-- No flow step stops on a cell named like a net; `route-6`'s clash was found by the sign-off run, after routing. The own check `make check_names` (instances against nets in a stage's database) reads it after the flow: on `route-6`'s final database it fails on the four `scan_mode_n_*` cells, and on the global-routed database of `route-8` it passes (86,544 instances, 84,267 nets).
+- The ECO's detailed routing is not shown to end clean once DRT-1231 (a pin without access point) stops it. In `route-5` a retry without new global routes stayed at 1,953 violations; in `route-9` the retry in the same session routed as if from guides alone (35,745 violations after its first pass, then 2,095 for 60 passes), and the round kept the database from before it, as it must, so the slew miss that it was to mend went to sign-off. DRT-1231 on `u_packer.flit_data[249]$_DFFE_PP_/SE` came back in every incremental detailed route tried on `route-9`'s database, with 1,356 nets or with 21. From `207f555` such a round starts again in a new session (at most three); whether that converges has not been seen to the end. Once a round repairs, it pads only shift hold endpoints under 0 ps, and its neighbour rule takes only cells in the same row within 0.1 um of a new cell.
+- No flow step stops on a cell named like a net; `route-6`'s clash was found by the sign-off run, after routing. The own check `make check_names` (instances against nets in a stage's database), run by `make signoff` from `57845d4`, reads it after the flow: on `route-6`'s final database it fails on the four `scan_mode_n_*` cells, on `route-8`'s global-routed database and `route-9`'s final one it passes.
+- The flow limits fanout to 32 loads a net (`e158c89`), but sign-off's modes set no fanout limit and Liberty has none, so nothing after the flow checks fanout; the routed slew is what sign-off judges.
 - The scan leg from the port's buffers to the two channel roots changed by 17 to 25 ps of delay between `route-3` and `route-4` with no change to the trees. The tree stage's 30 ps margin on the port paths with functional room covers that on estimates; inputs with less than 200 ps of functional setup (103 of 1,516 on `route-5`'s routed database, among them `flit_ready`, `sched_ready`, `sched_flush_done` and `req_valid`) keep 10 ps there and get no delay cell from the ECO, so their shift-mode hold rests on placement estimates.
 - The ECO repairs slew on extracted parasitics, but not on nets that every mode holds constant, such as the `scan_mode` select, and its second round is the last: a net that the second round routes again is not measured before the final report.
 - Placement runs up to `place-4` were repaired against a blanket 640 ps bound on every memory-clock path, which the scan swap used to leave in the flow's SDC (`doc/constraints.rst`).
