@@ -155,7 +155,7 @@ Paths from the ports into D pins keep their hold checks, because sign-off requir
 Flow constraints
 ----------------
 
-The flow's SDC leaves the mux selects free and declares ``mema_clk`` and ``memb_clk`` physically exclusive, so that one tree behind each mux is built and repaired for both rates. The DFI inputs carry the budgets of both rates. ``scan_en`` is left free with a zero input delay, because the flow neither buffers nor repairs a net under case analysis, and the scan chain ends take every functional clock so that each chain is timed on its own clock as while shifting. The flow SDC is read again after the clock tree, as ``at_mean_arrival`` then adds each clock's reference pin.
+The flow's SDC leaves the mux selects free and declares ``mema_clk`` and ``memb_clk`` physically exclusive, so that one tree behind each mux is built and repaired for both rates. The DFI inputs carry the budgets of both rates. ``scan_en`` is left free with a zero input delay, because the flow neither buffers nor repairs a net under case analysis, and the scan chain ends take every functional clock so that each chain is timed on its own clock as while shifting. The flow SDC is read again after the clock tree, as ``at_mean_arrival`` then adds each clock's reference pin. It also limits every net to 32 loads (``set_max_fanout``), for the flow's repairs only: in ``route-9`` five data nets of 54 to 71 loads, repaired to 80% of the slew limit on estimates, broke it once routed. The mode SDCs set no fanout limit.
 
 After the tree, the flow alone bounds the paths from ``scan_en`` by ``set_max_delay 4000 -ignore_clock_latency``. The enable is free in the flow only so that the shift paths get hold repair, and it settles between shift and capture within a scan clock period. Every sign-off mode holds it constant by case analysis, so no sign-off path depends on this bound.
 

@@ -404,7 +404,7 @@ Sixteen chains stay each within one clock domain, so no lockup latch is needed, 
 Timing closure
 --------------
 
-All three modes are closed on one database. The flow times itself against the flow SDC (:doc:`constraints`, Flow constraints), which covers both rates at once, and repairs to 80% of Liberty's slew and capacitance limits with 10 ps of setup margin and 10 ps of hold margin. The flow SDC cannot show the shift mode's hold at the ports (:doc:`constraints`, Shift mode), so two further steps repair hold against the shift SDC, one after the clock trees and one after routing.
+All three modes are closed on one database. The flow times itself against the flow SDC (:doc:`constraints`, Flow constraints), which covers both rates at once, and repairs to 80% of Liberty's slew and capacitance limits and to 32 loads a net, with 10 ps of setup margin and 10 ps of hold margin. The flow SDC cannot show the shift mode's hold at the ports (:doc:`constraints`, Shift mode), so two further steps repair hold against the shift SDC, one after the clock trees and one after routing.
 
 .. list-table::
    :header-rows: 1
