@@ -82,7 +82,7 @@ Release 1.0 (tag `v1.0`) is the database of `route-3`: the routed block and its 
 - The tree stage estimates clock wires on M5 and reads no clock net's slew before it ends, while routing lays clock nets on M2 to M7; in `route-10` one feed net reached 4.6 times its estimate (72.0 to 328.2 ps), and the tree stage's shift hold repair, on estimates, had left every endpoint at +10 ps.
 - Global routing ends with RSZ-0064 on hold in the flow's SDC (-30.1 ps on a scan link in `route-10`), which the flow does not stop on.
 - The scan leg from the port's buffers to the two channel roots changed by 17 to 25 ps of delay between `route-3` and `route-4` with no change to the trees. The tree stage's 30 ps margin on the port paths with functional room covers that on estimates; inputs with less than 200 ps of functional setup (103 of 1,516 on `route-5`'s routed database, among them `flit_ready`, `sched_ready`, `sched_flush_done` and `req_valid`) keep 10 ps there and get no delay cell from the ECO, so their shift-mode hold rests on placement estimates.
-- The ECO repairs slew on extracted parasitics, but not on nets that every mode holds constant, such as the `scan_mode` select, and its second round is the last: a net that the second round routes again is not measured before the final report.
+- The ECO repairs slew on extracted parasitics, but not on clock nets, which `repair_design` leaves alone (the two clock-buffer inputs of `route-10`), nor on nets that every mode holds constant, such as the `scan_mode` select, and its second round is the last: a net that the second round routes again is not measured before the final report.
 - Placement runs up to `place-4` were repaired against a blanket 640 ps bound on every memory-clock path, which the scan swap used to leave in the flow's SDC (`doc/constraints.rst`).
 
 ## Documents
