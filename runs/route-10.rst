@@ -77,6 +77,13 @@ single resistor segments of 672, 548 and 402 ohm: the router laid parts of it in
 estimate takes M5's 19 ohm a micron. The flow routes clock nets on M2 to M7 like any other
 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), and sets no layer range of their own.
 
+Global routing shows it in part. ``global_route`` run again on this run's global-routed database, in
+a scratch folder with the flow's variables, then ``estimate_parasitics -global_routing`` and the shift
+SDC, put this net first among the clock nets at 166.6 ps of load slew (``clkbuf_macro_25/A``), ahead of
+``clknet_5_16`` (110.5 ps), ``clknet_5_0`` (101.9 ps) and ``clknet_5_4`` (78.1 ps); no other clock net
+read over 72 ps. That session then stopped with a segmentation fault (exit 139) before it printed its
+hold count, so the shift hold at global routing was not read.
+
 The own check ``check_clock_tree`` fails on the same net: the core tree's skew is 142.0 ps (slow) and
 its insertion 405.5 ps, the latest sink being the register file ``g_sub[2].u_landing.g_bank[0]``
 behind ``clkbuf_macro_21``.
@@ -160,4 +167,5 @@ global routing first:
 * route clock nets on M4 to M7 (a clock layer range for global routing), where the tree stage's M5
   estimate holds, and read every clock net's load slew at the end of the tree stage against a bound,
   failing the stage where it is over;
-* read the shift hold and clock slew of the global-routed database before detailed routing.
+* read the shift hold and clock slew of the global-routed database before detailed routing: there this
+  net read 166.6 ps, the highest of all clock nets, against 72.0 ps at the tree stage.
