@@ -15,7 +15,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# cells: flops and clock buffers take the first threshold voltage
+# cells: flops take the first threshold voltage, the clock trees the tree stage's SLVT buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # signals on M2 to M7, power above

@@ -341,8 +341,9 @@ module rra_req (
         end
     end
 
+    // the ring may still see the acknowledge through a reset, so the copy holds until it ends
     always_ff @(posedge clk) begin
-        if (snapshot_request && !snapshot_ack) begin
+        if (!rst && snapshot_request && !snapshot_ack) begin
             snapshot_corrected      <= count_corrected;
             snapshot_poisoned       <= count_poisoned;
             snapshot_reset_poisoned <= count_reset_poisoned;
