@@ -99,8 +99,8 @@ Every clock must run while any reset is asserted, because every register has a s
 
 A write to the ``RATE`` register over the ring switches the rate in this sequence:
 
-1. The core is drained. ``req_ready`` falls, no slot is allocated, and the sequence waits until every slot is free, no hand-off or flush is pending and the last flit has been taken.
-2. ``rate_sel`` takes the new rate (0 for DDR5-6400, 1 for DDR5-4800). The PHY and the scheduler change their rate and then drive ``rate_ack`` to the same value. They must change rate only between these two events.
+1. The core is drained. ``req_ready`` falls, no slot is allocated, and the core reports itself drained once every slot is free, no hand-off or flush is pending and the last flit has been taken.
+2. ``rate_sel`` takes the new rate (0 for DDR5-6400, 1 for DDR5-4800). The PHY and the scheduler change their rate and then drive ``rate_ack`` to the same value. They must change rate only between these two events. A core or memory reset after the core has reported itself drained does not stop the switch, so ``rate_sel`` can change while the scheduler answers the flush that the reset starts.
 3. Once ``rate_ack``, synchronized on ``ring_clk``, equals ``rate_sel``, the new rate is in force and both muxes switch to its clock. The sequence waits until both muxes report the new leg.
 4. The drain is released.
 
@@ -158,13 +158,13 @@ The three resets are asynchronous and active low, and each may be asserted alone
    * - reset alone
      - what the neighbours must do
    * - ``core_rst_n``
-     - The link keeps ``crd_rtn_valid`` low while the reset is asserted and returns its initial credits after it. The scheduler answers the flush that follows.
+     - The link keeps ``crd_rtn_valid`` low while the reset is asserted and returns its initial credits after it. The scheduler answers the flush that the reset starts.
    * - ``mem_rst_n``
-     - The scheduler answers the flush that follows. DFI data and tags that arrive during the reset or the flush are dropped.
+     - The scheduler answers the flush that the reset starts. DFI data and tags that arrive during the reset or the flush are dropped.
    * - ``ring_rst_n``
      - The ring keeps ``ring_in_valid`` low while the reset is asserted. The PHY and the scheduler follow ``rate_sel`` as described above.
 
-After a reset of the core or of the memory side the block raises ``sched_flush``. The scheduler must then accept and discard any hand-off still offered, drop every slot that it holds, stop issuing, and raise ``sched_flush_done`` only once the DFI data of every read that it had issued has returned. The block lowers ``sched_flush`` and the scheduler then lowers ``sched_flush_done``. The exact rules, including a ``sched_flush_done`` that is already high when a flush begins, are in :doc:`interface`, Flush.
+A reset of the core or of the memory side makes the block raise ``sched_flush``. The scheduler must then accept and discard any hand-off still offered, drop every slot that it holds, stop issuing, and raise ``sched_flush_done`` only once the DFI data of every read that it had issued has returned. The block lowers ``sched_flush`` and the scheduler then lowers ``sched_flush_done``. The exact rules, including when an answer counts, are in :doc:`interface`, Flush.
 
 Scan
 ----

@@ -155,7 +155,9 @@ The scheduler issues the read of each slot it holds, and on the DFI side gives t
 Flush
 ~~~~~
 
-After a reset of the core or of the memory side, ``sched_flush`` is high. While it is high the scheduler must accept and discard any hand-off that is still offered, drop every slot that it holds, and stop issuing. It raises ``sched_flush_done`` only after the DFI data of every read that it had issued has been returned. The block then lowers ``sched_flush``, and the scheduler lowers ``sched_flush_done``. The block allocates no slot from the time a reset is detected until eight core cycles after ``sched_flush`` has fallen, and the receive ports drop all DFI data and tags until then. ``sched_flush`` falls only when ``sched_flush_done`` is high, the memory reset has ended and every slot completed by a memory reset has been granted. A ``sched_flush_done`` that is already high when a flush begins is not taken as its answer. The block then lowers ``sched_flush`` until ``sched_flush_done`` has fallen, and raises it again.
+A reset of the core or of the memory side raises ``sched_flush``. For a core reset, ``sched_flush`` is high from the third core edge after ``core_rst_n`` falls. While it is high the scheduler must accept and discard any hand-off that is still offered, drop every slot that it holds, and stop issuing. It raises ``sched_flush_done`` only after the DFI data of every read that it had issued has been returned. The block then lowers ``sched_flush``, and the scheduler lowers ``sched_flush_done``. The block allocates no slot from the time a reset is detected until eight core cycles after ``sched_flush`` has fallen, and the receive ports drop all DFI data and tags until then. ``sched_flush`` falls only when ``sched_flush_done`` is high, the memory reset has ended and every slot completed by a memory reset has been granted.
+
+An answer counts only if the block has seen ``sched_flush_done`` low while ``sched_flush`` was high, since the flush began and after any core reset ended. An earlier answer is stale, and the block then lowers ``sched_flush`` until ``sched_flush_done`` has fallen, and raises it again. A memory reset during a flush extends that flush, and an answer already given stands.
 
 DFI read ports
 --------------
@@ -284,7 +286,7 @@ Register packets travel on a daisy-chained ring. A packet is taken at every risi
    * - ``[31:0]``
      - write data, or the value in a response
 
-A packet taken at a rising edge of ``ring_clk`` appears on ``ring_out_valid`` and ``ring_out_data`` after the third rising edge that follows, and packets leave in the order in which they came. A request with this node's address leaves as a response with the same node and register address. A read response carries the register's value, and a write response carries the value after the write. Every other packet, responses and kind 0 included, passes unchanged. ``ring_in_valid`` must be low while ``ring_rst_n`` is low, and a packet in the first cycle after the reset is served.
+A packet taken at a rising edge of ``ring_clk`` appears on ``ring_out_valid`` and ``ring_out_data`` after the third rising edge that follows, and packets leave in the order in which they came. A request with this node's address leaves as a response with the same node and register address. A read response carries the register's value, and a write response carries the value after the write. Every other packet, responses and kind 0 included, passes unchanged. ``ring_in_valid`` must be low while ``ring_rst_n`` is low, and a packet in the first cycle after the reset is served. A packet taken in the last three ring cycles before ``ring_rst_n`` is asserted may be lost, and a write among them may take effect without a response.
 
 Registers
 ~~~~~~~~~
@@ -308,7 +310,7 @@ Registers
    * - 0x02
      - ``INTERLEAVE``
      - RW
-     - ``[1:0]`` ways (0: 1, 1: 2, 2: 4), ``[4:2]`` granularity ``g``, ``[6:5]`` base subchannel. A write starts a configuration change, and its response carries the configuration still in force. A read returns the configuration in force, which shows the new value once ``STATUS[3]`` has fallen. Default 0x02 (four ways on 64-byte lines). Ways 3 is taken as 4.
+     - ``[1:0]`` ways (0: 1, 1: 2, 2: 4), ``[4:2]`` granularity ``g``, ``[6:5]`` base subchannel. A write starts a configuration change, and its response carries the configuration still in force. A read returns the configuration in force, which shows the new value once ``STATUS[3]`` and ``STATUS[5]`` both read 0 after the write. Default 0x02 (four ways on 64-byte lines). Ways 3 is taken as 4 and reads back as 3.
    * - 0x03
      - ``STATUS``
      - RO
@@ -326,19 +328,19 @@ Registers
      - RO
      - lines completed as poisoned by a memory reset, saturating
 
-Writes to read-only registers change nothing. Other addresses read as zero. The counters are copied from the core about every ten ring cycles, so a read shows them at most 64 ``ring_clk`` cycles old. ``CORRECTED`` counts every corrected beat, also a correction of a check symbol and corrections in a poisoned line. The counters and the configuration in force are cleared by a core reset. A pending rate switch runs before a pending configuration change.
+Writes to read-only registers change nothing. Other addresses read as zero. Bits not listed read as zero, and writes to them are ignored. The counters and ``INTERLEAVE`` are copied from the core about every ten ring cycles, so a read shows them at most 64 ``ring_clk`` cycles old. During a reset of the core or of the ring the copies keep the values last copied, and reads show current values at most 64 ring cycles after the reset ends. ``CORRECTED`` counts every corrected beat, also a correction of a check symbol and corrections in a poisoned line. The counters and the configuration in force are cleared by a core reset. A pending rate switch runs before a pending configuration change.
 
 Rate switch and configuration change
 ------------------------------------
 
 A rate switch runs in this order:
 
-1. The core is drained. It takes no MemRd header (``req_ready`` low) and allocates no slot, and waits until every slot is free, no hand-off is offered, no flush runs, and the packer is empty with its last flit taken.
-2. ``rate_sel`` takes the new rate. The PHY and scheduler change their rate and answer on ``rate_ack``.
+1. The core is drained. It takes no MemRd header (``req_ready`` low) and allocates no slot, and reports itself drained once every slot is free, no hand-off is offered, no flush runs, and the packer is empty with its last flit taken.
+2. ``rate_sel`` takes the new rate once the ring has seen the drained core. The PHY and scheduler change their rate and answer on ``rate_ack``. A core or memory reset that comes once the core is drained does not stop the switch, so ``rate_sel`` can change during the flush that the reset starts. No read is then held or in flight.
 3. Once ``rate_ack`` equals ``rate_sel``, both clock muxes are switched, and the sequence waits until both report the new source.
 4. The drain is released.
 
-A configuration change drains the core in the same way, applies the written ``INTERLEAVE`` value, and releases the drain. A write to ``RATE`` or ``INTERLEAVE`` while a sequence is running is kept and acted on when the running sequence ends. Each clock mux output keeps every high and low phase at least as long as half the period of the faster source (625 ps).
+A configuration change drains the core in the same way, applies the written ``INTERLEAVE`` value, and releases the drain. A ``RATE`` write during the drain of a switch, before ``rate_sel`` has moved, sets the rate that the switch goes to, and a write of the rate in force then ends the switch without a change. Any other write to ``RATE`` or ``INTERLEAVE`` while a sequence is running is kept and acted on when the running sequence ends. Each clock mux output keeps every high and low phase at least as long as half the period of the faster source (625 ps).
 
 A header is decoded with the configuration in force when its slot is allocated, not when it is taken. The drain allocates no slot, so a header that the block holds without a slot when a change begins (its subchannel's free list is empty, or it waits behind such a header) is decoded under the new value once the drain is released, and its line is read from the subchannel that the new value gives. Every hand-off therefore carries the subchannel of the configuration in force at the hand-off.
 
@@ -354,11 +356,11 @@ Each reset is active low, asynchronous to every clock, and taken through a two-s
    * - reset alone
      - effect
    * - ``core_rst_n``
-     - The core restarts with every slot free, no credit, the default configuration and cleared counters. Requests in flight are lost, since the link is reset with the core. Both channels' receive ports are held in reset with the core. After the reset ``sched_flush`` is raised.
+     - The core restarts with every slot free, no credit, the default configuration and cleared counters. Requests in flight are lost, since the link is reset with the core. Both channels' receive ports are held in reset with the core. ``sched_flush`` is raised during the reset, as given under Flush. A configuration change that the reset meets leaves either the written value or the default in force, and ``INTERLEAVE`` shows which once ``STATUS[3]`` and ``STATUS[5]`` read 0.
    * - ``mem_rst_n``
      - The receive ports, the write side of the landing buffers and the completion queues restart empty. The core completes every slot that is allocated and not yet granted as a poisoned response with zero data, carrying the slot's tag and LD-ID, and counts it in ``RESET_POISONED``. Lines already granted leave normally. ``sched_flush`` is raised when the reset is detected.
    * - ``ring_rst_n``
-     - The ring node restarts. The rate in force, the clock muxes and the configuration in force do not change, and ``RATE`` and ``rate_sel`` return to the rate in force. A running sequence stops, and the drain is released once both muxes report the rate in force and ``rate_ack`` equals ``rate_sel``. The ring's copies of the counters are kept, so a read right after the reset shows the last values.
+     - The ring node restarts. The rate in force, the clock muxes and the configuration in force do not change, and ``RATE`` and ``rate_sel`` return to the rate in force. A running sequence stops, and the drain is released once both muxes report the rate in force and ``rate_ack`` equals ``rate_sel``. Writes that wait are dropped. A configuration change that the reset stops may have been applied, and ``INTERLEAVE`` shows which. The ring's copies of the counters and of ``INTERLEAVE`` are kept, as given under Registers.
 
 The rate in force returns to DDR5-6400 only when the ring and the memory side are in reset together, as at power-up.
 
@@ -390,7 +392,7 @@ Where requests meet
    * - ``flit_ready`` low
      - the flit holds, grants stop once the packer's line buffers are full
    * - ring write during a switch or change
-     - kept and acted on after it
+     - as in Rate switch and configuration change
    * - MemRd header during a drain or flush
      - not taken (``req_ready`` low)
    * - DFI data or tag during a flush or reset

@@ -142,7 +142,7 @@ The protocol as first written failed in eight ways. Each is fixed in the model, 
      - memory reset, then a MemRd in the first cycle that allocation is allowed
    * - MC-4
      - A core reset lands between ``sched_flush`` falling and ``sched_flush_done`` falling. The new flush takes the old ``sched_flush_done`` as its answer, a port leaves drop, and a read issued before the reset returns with no tag (21 steps).
-     - After a reset ``sched_flush`` rises only once ``sched_flush_done`` is low, and a done seen while ``sched_flush`` is low is ignored.
+     - An answer counts only once ``sched_flush_done`` has been seen low while ``sched_flush`` was high after the reset. A stale answer makes the core lower ``sched_flush`` until it falls.
      - core reset in each cycle of the flush handshake
    * - MC-5
      - A second memory reset comes after the core took the first and before the flush ends. The core sees it only after allocation has resumed, poisons a slot whose read is in flight, and the burst lands in it (16 steps).
