@@ -254,7 +254,7 @@ Crossings
    * - configuration, ring to core
      - request and acknowledge, value held while the request is high, applied only while drained
    * - counters and configuration in force, core to ring
-     - request and acknowledge, snapshot held while the acknowledge is high
+     - request and acknowledge, snapshot held while the acknowledge is high and through a core reset
    * - mux select, ring to each source clock, and leg state, back to ring
      - synchronizers on the raw source clocks and on ``ring_clk``
    * - ``rate_ack``, outside to ring

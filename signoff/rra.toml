@@ -87,7 +87,7 @@ reason = "The core's idle level and its acknowledges are levels that the ring no
 [[crossing]]
 scheme = "qualified"
 from = ["u_req.snapshot_corrected", "u_req.snapshot_poisoned", "u_req.snapshot_reset_poisoned", "u_req.snapshot_interleave"]
-reason = "The counter snapshot is held while the acknowledge is high and is taken by the ring node only after the synchronized acknowledge."
+reason = "The counter snapshot is held while the acknowledge is high and through a core reset, and is taken by the ring node only after the synchronized acknowledge."
 
 # crossings, ring and raw memory clocks
 
