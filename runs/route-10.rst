@@ -74,8 +74,11 @@ reading, the others that appear in both read 1.0 to 1.9 times their estimate (``
 127.5 ps, ``clknet_5_0``: 79.4 to 104.6 ps, the two inputs of channel 1's clock merge cell 75.8
 and 77.3 ps to 97.3 and 105.7 ps; the rest under 70 ps once extracted). The extraction gives the net 42.5 fF of wire against 16.7 to 33.9 fF for its neighbours, with
 single resistor segments of 672, 548 and 402 ohm: the router laid parts of it in long runs where the
-estimate takes M5's 19 ohm a micron. The flow routes clock nets on M2 to M7 like any other
-(``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), and sets no layer range of their own.
+estimate takes M5's 19 ohm a micron. Global routing takes clock nets on M4 to M7: the platform's
+global-route settings, sourced at the floorplan stage, store that clock layer range in the database
+(read later on the floorplan of ``route-11``, as this run's database went with its machine), so the
+ratio does not come from lower layers at global routing. Which layers detailed routing used for the
+net was not read.
 
 Global routing shows it in part. ``global_route`` run again on this run's global-routed database, in
 a scratch folder with the flow's variables, then ``estimate_parasitics -global_routing`` and the shift
@@ -164,8 +167,8 @@ global routing first:
 * bound every buffer-driven clock net, not only the leaves: a net whose loads spread over the bound is
   cut in two groups as a leaf is, so that a cut leaf's far half and the register-file clock buffers do
   not hang on one long net;
-* route clock nets on M4 to M7 (a clock layer range for global routing), where the tree stage's M5
-  estimate holds, and read every clock net's load slew at the end of the tree stage against a bound,
-  failing the stage where it is over;
+* read every clock net's load slew at the end of the tree stage against a bound, failing the stage
+  where it is over (routing clock nets on M4 to M7, also listed here first, is already the case, as
+  above);
 * read the shift hold and clock slew of the global-routed database before detailed routing: there this
   net read 166.6 ps, the highest of all clock nets, against 72.0 ps at the tree stage.
