@@ -55,6 +55,75 @@ foreach entry [lsort -integer -decreasing -index 0 $branches] {
     }
 }
 
+# Feed nets for the buffers added below. A cut's far group and a register-file clock buffer were fed from
+# the net ahead of one leaf buffer whatever its place: in route-10 the net ahead of a leaf beside a
+# register file carried a cut leaf's far half and three register-file clock buffers, 70 by 52 um in
+# all, and its loads saw 328.2 ps of slew once extracted against 72.0 ps estimated. Each added buffer
+# now takes the net ahead of a leaf buffer of the same tree whose driver is nearest to it, so that its
+# latency stays that of a leaf and its wire stays short.
+proc tree_root {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "[$net getName]: no clock root within 40 buffers"
+}
+set tree_feeds [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set feed [[$inst findITerm A] getNet]
+    set root [tree_root $feed]
+    if {![dict exists $tree_feeds $root] || $feed ni [dict get $tree_feeds $root]} {
+        dict lappend tree_feeds $root $feed
+    }
+}
+proc nearest_feed {leaf_buffer x y} {
+    upvar tree_feeds tree_feeds
+    set own_feed [[$leaf_buffer findITerm A] getNet]
+    set root [tree_root $own_feed]
+    if {![dict exists $tree_feeds $root]} {
+        return $own_feed
+    }
+    set best ""
+    set best_distance inf
+    foreach feed [dict get $tree_feeds $root] {
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $feed
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "[$leaf_buffer getName]: no leaf feed net in the tree of $root"
+    }
+    return $best
+}
+set micron_double [expr {double($micron)}]
+proc feed_report {buffer feed} {
+    upvar micron_double micron_double
+    lassign [$buffer getLocation] x y
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] driver_x driver_y
+        }
+    }
+    return [format "%s fed from %s, %.1f um from its driver" [$buffer getName] [$feed getName] \
+        [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / $micron_double}]]
+}
+
 # Lower-tier register-file pairs block M1 to M4 over 17 um by 28 um. A leaf with sinks on both sides
 # of one was routed round its end: in route-2 one core leaf ran 127 um on M2 to M4 and its clock pins
 # saw 171.55 ps of slew at TT. The sinks on the far side from the leaf buffer get a buffer of their
@@ -124,7 +193,7 @@ foreach net [$block getNets] {
             incr sum_y $y
         }
         set count [llength $far]
-        set feed [[[$driver getInst] findITerm A] getNet]
+        set feed [nearest_feed [$driver getInst] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_index]
         set output [odb::dbNet_create $block clknet_split_$split_index]
         $output setSigType CLOCK
@@ -137,6 +206,7 @@ foreach net [$block getNets] {
         $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
         $buffer setPlacementStatus PLACED
         puts "[$net getName]: $count sinks beyond a register-file pair moved to clkbuf_split_$split_index"
+        puts [feed_report $buffer $feed]
         incr split_index
         break
     }
@@ -235,7 +305,7 @@ foreach entry $spread_nets {
     set distances [lmap centre $centres {expr {abs($driver_x - [lindex $centre 0]) + abs($driver_y - [lindex $centre 1])}}]
     set near [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
     set far [expr {1 - $near}]
-    set feed [[$leaf_buffer findITerm A] getNet]
+    set feed [nearest_feed $leaf_buffer {*}[lindex $centres $far]]
     set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_index]
     set output [odb::dbNet_create $block clknet_split_$split_index]
     $output setSigType CLOCK
@@ -251,6 +321,7 @@ foreach entry $spread_nets {
     puts [format "%s: sinks over %.1f um, %d kept and its buffer moved %.1f um to their centre, %d moved to clkbuf_split_%d" \
         [$net getName] [expr {$span / double($micron)}] [llength [lindex $groups $near]] \
         [expr {[lindex $distances $near] / double($micron)}] [llength [lindex $groups $far]] $split_index]
+    puts [feed_report $buffer $feed]
     incr split_index
 }
 
@@ -341,16 +412,18 @@ foreach entry $::macro_clock_pins {
             set leaf_buffer [$leaf_iterm getInst]
         }
     }
-    set feed [[$leaf_buffer findITerm A] getNet]
+    set buffer_x [expr {[nearest_strap $pin_x $pin_y] - $buffer_width / 2}]
+    set buffer_y [expr {round($pin_y)}]
+    set feed [nearest_feed $leaf_buffer $buffer_x $buffer_y]
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
     set output [odb::dbNet_create $block clknet_macro_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
     $iterm connect $output
-    $buffer setLocation [expr {[nearest_strap $pin_x $pin_y] - $buffer_width / 2}] [expr {round($pin_y)}]
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
-    puts "$macro/$pin fed by [$buffer getName] from [$feed getName]"
+    puts "$macro/$pin: [feed_report $buffer $feed]"
     incr index
 }
 detailed_placement

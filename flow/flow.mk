@@ -68,7 +68,7 @@ cts_steps:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_check.tcl RUN_LOG_NAME_STEM=4_6_setup_check
 
 grt: cts
-	$(STAGE) grt cts flow/route.mk -- $(ORFS) do-5_1_grt
+	$(STAGE) grt cts flow/route.mk flow/grt_post.tcl -- $(ORFS) do-5_1_grt
 
 route: grt
 	$(STAGE) route grt -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
