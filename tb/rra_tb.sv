@@ -1176,6 +1176,7 @@ module rra_tb;
     core_reset_mid_grants();
     core_reset_with_switch();
     core_reset_in_sequences();
+    core_reset_snapshot();
     send(200, -1, PLAN_RANDOM);
     wait_quiet(20000.0, "after the core reset cases");
     check_counters("after the core reset cases");
@@ -1415,6 +1416,85 @@ module rra_tb;
       note($sformatf("core reset in a change to %h: %h in force", value, interleave_now));
       send(120, -1, PLAN_NONE);
       wait_quiet(20000.0, "after a core reset in a change");
+    end
+  endtask
+
+  // core reset at swept snapshot phases
+  task automatic core_reset_snapshot();
+    logic [7:0] registers[3];
+    logic [31:0] expected[3];
+    logic [31:0] readback[3];
+    realtime sampled_at[3];
+    int tickets[3];
+    logic [6:0] value;
+    realtime released_at;
+    realtime anchor;
+    real phase;
+    int ends;
+    string what;
+    defaults();
+    registers = '{REG_CORRECTED, REG_POISONED, REG_INTERLEAVE};
+
+    // each pass counts its phase from the last release in whole handshakes of six ring cycles, because the snapshot
+    // handshake starts again three core cycles after a core reset ends
+    ends = u_scheduler.flush_ends;
+    u_resets.core_pulse(36.0);
+    #(3.0 * core_period);
+    @(posedge ring_clk);
+    anchor = $realtime;
+    wait_flush_end(ends, "core reset before the snapshot phases");
+
+    for (int pass = 0; pass < 18; pass++) begin
+      phase = 6.0 * RING_PERIOD * real'(pass) / 18.0;
+      what = $sformatf("core reset at snapshot phase %0.3f ns", phase);
+      value = (pass % 2 == 0) ? 7'h49 : 7'h2d;
+      change_interleave(value);
+      send(between(1, 4), -1, PLAN_ONE);
+      send(between(1, 2), -1, PLAN_TWO_DETECTED);
+      wait_quiet(6000.0, what);
+      repeat (72) @(posedge ring_clk);
+      expected[0] = saturated(corrected_total);
+      expected[1] = saturated(poisoned_total);
+      expected[2] = 32'(value);
+      while ($rtoi(($realtime - anchor) / RING_PERIOD + 0.5) % 6 != 0) begin
+        @(posedge ring_clk);
+      end
+      #(phase);
+
+      // reads during the reset
+      ends = u_scheduler.flush_ends;
+      fork
+        begin
+          u_resets.core_pulse(48.0);
+          released_at = $realtime;
+          #(3.0 * core_period);
+          @(posedge ring_clk);
+          anchor = $realtime;
+        end
+        begin
+          wait (!core_rst_n);
+          repeat (4) @(posedge ring_clk);
+          foreach (registers[i]) begin
+            tickets[i] = u_ring.post(RING_READ, registers[i], random32());
+          end
+          foreach (registers[i]) begin
+            u_ring.collect(tickets[i], readback[i], sampled_at[i]);
+          end
+        end
+      join
+      if (sampled_at[2] >= released_at) begin
+        fail({what, ": the reads came after the release"});
+      end else if (readback != expected) begin
+        fail($sformatf("%s: CORRECTED, POISONED and INTERLEAVE read %h %h %h, before the reset %h %h %h", what,
+                       readback[0], readback[1], readback[2], expected[0], expected[1], expected[2]));
+      end
+
+      // cleared after the release
+      wait_flush_end(ends, what);
+      repeat (72) @(posedge ring_clk);
+      expect_register(REG_CORRECTED, '1, saturated(corrected_total), {what, ": CORRECTED after the release"});
+      expect_register(REG_POISONED, '1, saturated(poisoned_total), {what, ": POISONED after the release"});
+      expect_register(REG_INTERLEAVE, 32'h7f, 32'(DEFAULT_INTERLEAVE), {what, ": INTERLEAVE after the release"});
     end
   endtask
 
