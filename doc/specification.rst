@@ -216,10 +216,11 @@ Clock trees
 One tree is built behind each root: ``u_core_clock_root`` for the core, each channel mux's scan leg for its channel, and ``u_ring_clock_root`` for the ring. The flow's SDC declares ``mema_clk`` and ``memb_clk`` physically exclusive and leaves the mux selects free, so the same buffers are built once and repaired for 800 MHz, 600 MHz and hold at the fast corner in both modes. In shift, ``scan_clk`` runs through every root and so through the same trees. The trees are built as follows:
 
 * The tree builder uses one buffer, ``BUFx12`` in SLVT, with leaf clusters of at most 30 sinks and 80 um in diameter. Clusters larger than the tool's default take one buffer level out of the core tree. Clock wires are estimated on M5.
-* Once the trees are built, the delay buffers that latency balancing put into the channel trees come out again, and each channel branch buffer moves to the centre of its loads (``runs/cts-5.rst``). A leaf with flops on both sides of a register-file pair gives those beyond the pair a ``BUFx12`` of their own, fed from the net ahead of the leaf buffer, and a leaf whose flops span more than 45 um (half-perimeter of their box) is cut into two groups by position in the same way, its own buffer moving to the centre of the group it keeps (``runs/cts-6.rst``). Such leaves were routed round the register files on M2 to M4 and gave up to 171.55 ps of clock-pin slew at TT. The bound was 55 um until ``route-6``, where channel 0's leaf 26, spanning 52.3 um, gave 82.971 ps at TT and set the channel's latest sinks (``runs/route-6.rst``).
+* Once the trees are built, the delay buffers that latency balancing put into the channel trees come out again, and each channel branch buffer moves to the centre of its loads (``runs/cts-5.rst``). A leaf with flops on both sides of a register-file pair gives those beyond the pair a ``BUFx12`` of their own, and a leaf whose flops span more than 45 um (half-perimeter of their box) is cut into two groups by position in the same way, its own buffer moving to the centre of the group it keeps (``runs/cts-6.rst``). Each such buffer, and each register-file clock buffer below, is fed from the net ahead of the leaf buffer of the same tree whose driver stands nearest to it, so it keeps a leaf's insertion on a short wire. In ``route-10`` they were fed from the net ahead of the leaf that they came from or stood nearest to, and one such net carried a cut leaf's far half and three register-file clock buffers over 70 by 52 um, whose loads saw 328.2 ps of slew once extracted (``runs/route-10.rst``). Such leaves were routed round the register files on M2 to M4 and gave up to 171.55 ps of clock-pin slew at TT. The bound was 55 um until ``route-6``, where channel 0's leaf 26, spanning 52.3 um, gave 82.971 ps at TT and set the channel's latest sinks (``runs/route-6.rst``).
+* Global routing takes clock nets on M4 to M7, the platform's clock layer range, and ends by reading every clock net's load slew on its parasitics. Over 160 ps, half Liberty's limit, the flow stops there: the net above read 166.6 ps at global routing in ``route-10`` and no other clock net more than 110.5 ps.
 * ``CLOCK_NDR = 1`` routes every clock net at twice the width and spacing on M4 to M7, where global routing puts clock nets; it is off. In ``route-6`` two trunk wires and leaf 26 of channel 0 were laid with more resistance than in ``route-4`` on the same tree and cell places, which took the channel's skew from 60.3 to 81.6 ps (``ddr6400``, slow). With the rule, in the trial ``route-7``, detailed routing took 48 minutes for its second pass against 19 and left 7,415 violations against 5,293, and the trial was stopped before it ended (``runs/route-7.rst``).
 * Each root cell is moved to the centre of its registers and takes SLVT, and each clock port's input buffer is a ``BUFx12`` in SLVT that drives the wire to it. The input buffer of ``scan_mode``, which drives the select of every root, is upsized to ``BUFx12f``, because no repair sizes a net under case analysis. Each root takes the inverted select from an ``INVx2`` of its own beside it (``scan_mode_inv_N``, on net ``scan_mode_n_N``), on the straight select's wire: in ``route-4`` one ``INVx11`` beside the port drove the inverted select 190 um to the farthest root, whose pin reached 331.5 ps of slew at SS against Liberty's 320 ps.
-* The register-file clock pins are taken off the clock nets while the tree is built. Each pin then gets a ``BUFx24`` in SLVT of its own, fed from the net ahead of the nearest leaf buffer of the registers that share its clock, so the macros hang on the register trees at about their insertion and not on a macro tree of their own. The buffer stands on the nearest core M5 supply strap rather than at the pin, because the macro halos cut the straps and a buffer beside a macro would draw its current over up to 5 um of M1 and M2 rail.
+* The register-file clock pins are taken off the clock nets while the tree is built. Each pin then gets a ``BUFx24`` in SLVT of its own, fed as above from a leaf buffer's input net in the tree of the registers that share its clock, so the macros hang on the register trees at about their insertion and not on a macro tree of their own. The buffer stands on the nearest core M5 supply strap rather than at the pin, because the macro halos cut the straps and a buffer beside a macro would draw its current over up to 5 um of M1 and M2 rail.
 
 In ``route-2`` the trees had 587 ``BUFx12`` and 42 register-file clock buffers. Core insertion was 337.5 ps and channel insertion at most 366.0 ps, late at the slow corner with the derates.
 
