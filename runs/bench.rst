@@ -70,3 +70,24 @@ caught 28 of 30 mutants over all modules and 15 of 20 in control logic (93.3% an
      - survives: the register clears within three cycles, and a reset lasts at least 36
 
 The survivors' draw numbers moved by one in the second run (108 and 109 for the counter copy). Each remaining survivor was run against every test and changes nothing seen at the ports.
+
+Counter snapshot through a core reset
+-------------------------------------
+
+Before the repair of ``86a218e`` the core's snapshot registers reloaded the cleared counters and the default ``INTERLEAVE`` in every cycle of a core reset, while the ring node could still copy them on the old acknowledge. The case ``core_reset_snapshot`` (in the ``core_reset`` run) asserts ``core_rst_n`` at 18 phases across the six ring cycles of the snapshot handshake, reads ``CORRECTED``, ``POISONED`` and ``INTERLEAVE`` over the ring during the reset, and expects the values from before it, then the cleared counters and the default ``INTERLEAVE`` after the release. It reads only ports, so it runs on the netlists too. On the RTL before the repair, with the new bench, the run failed in 5 of the 18 passes::
+
+    24574.209 ns BENCH FAIL core reset at snapshot phase 0.000 ns: CORRECTED, POISONED and INTERLEAVE read 00000000 00000000 00000002, before the reset 00000001 00000002 00000049
+    ...
+    39562.209 ns BENCH FAIL core reset at snapshot phase 22.667 ns: CORRECTED, POISONED and INTERLEAVE read 00000000 00000000 00000002, before the reset 00000004 00000001 0000002d
+    BENCH FAIL 5 checks failed
+
+Seeds 1 to 6 and 8 to 11 of the same run, outside ``design.json``, failed 4 to 6 passes each on the old RTL. On the repaired RTL every listed run passes. At seed 9, also outside ``design.json``, the ``core_reset`` run fails with and without the new case, on an older case's own precondition ("core reset came with too little traffic in the scheduler"); the listed seed is 7.
+
+The bench, coverage and mutants on the repaired RTL with the new case, from ``.ci/run`` on a clean checkout of ``621d88c`` (six cores)::
+
+    PASS  coverage     3 of 3 items passed, 143 s
+    PASS  bench        19 of 19 items passed, 146 s
+    PASS  mutants      2 of 2 items passed, 370 s
+    mutants_percent 96.7, control_mutants_percent 80.0
+
+The survivors are the five of the table above. The counter copy's two survivors (93 and 109 in this draw) still survive: with the snapshot held through the reset, a copy taken in every ring cycle shows the same values at the ports in a simulation without delays.
