@@ -12,7 +12,7 @@ The design is not signed off. The picture shows the routed block of run `route-1
 - Three misses, all on one clock net, `clknet_5_17__leaf_core_clock`: `electrical` on two clock-buffer inputs (`clkbuf_macro_21/A` 328.2 ps at FF, `clkbuf_split_7/A` 327.9 ps); `slack` on hold, -38.2 ps at FF (15 endpoints) and -8.7 ps at TT (3), scan links whose capture flops that net clocks late; and the own check `check_clock_tree` on the core tree's skew (142.0 ps) and insertion (405.5 ps, at most 350). The tree stage cut core leaf 292, whose sinks spanned 108.5 um in this placement, and fed its far half from that net, which also carries three register-file clock buffers; the net came out of routing at 4.6 times the slew that the tree stage estimates (72.0 ps, clock wires taken on M5).
 - Every other check passes: `clocks` 27 of 27 (worst clock-pin slew 49.915 ps at TT), the netlist checks, `ir` (1.50%), `drc`, and every other own check.
 
-The RTL was frozen at `b5170f4` and has changed since only at `bff9c0f`, where the receive ports' tag fifo is written entry by entry for the RTL comparison of `signoff-2`. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at `b5170f4` and has changed since at `bff9c0f`, where the receive ports' tag fifo is written entry by entry for the RTL comparison of `signoff-2`, and at `86a218e`, where the core's counter snapshot holds through a core reset, so that the ring never copies it while it changes (the bench case `core_reset_snapshot` fails on the RTL before it, `runs/bench.rst`). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Status
 
@@ -107,4 +107,4 @@ The project needs the tools installed on the build machine: the `signoff` comman
 | `make xcheck`, `make model` | the four-state check, the Murphi models of the slot protocol |
 | `make timing`, `make congestion`, `make ir`, `make picture` | reports on a stage's database |
 
-`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `.ci/run` passed on clean checkouts of `e191b90` (37 minutes, 8 threads, its first 5 minutes beside a global-route probe), `ca77dbf` (36 minutes, 6 threads, beside the second DRC draw of `route-10`), `e158c89` (35 minutes, 6 threads, beside placement and the tree stage of `route-10`), `8789f43` (19 minutes, 8 threads alone), `f04b25f` (24 minutes, 8 threads, beside the tree stage and detailed routing of `route-7`), `a34f71e` (31 minutes, 6 threads, beside the detailed routing of `route-5`), `d36fc39` (31 minutes, 6 threads), `3e6299e` (32 minutes, 4 threads), `3b542ce` (25 minutes, 4 threads) and `0363f34` (20 minutes, 8 threads alone), most of it in placement and the early sign-off run. In `route-10` the flow to the routed, filled database took 3 hours (117 minutes of detailed routing, against 57 in `route-9`), the whole `signoff run` 56 minutes beside the own checks, which took 45.
+`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `.ci/run` passed on clean checkouts of `621d88c` (33 minutes, 6 threads, beside the tree stage, global and detailed routing of `route-11`), `e191b90` (37 minutes, 8 threads, its first 5 minutes beside a global-route probe), `ca77dbf` (36 minutes, 6 threads, beside the second DRC draw of `route-10`), `e158c89` (35 minutes, 6 threads, beside placement and the tree stage of `route-10`), `8789f43` (19 minutes, 8 threads alone), `f04b25f` (24 minutes, 8 threads, beside the tree stage and detailed routing of `route-7`), `a34f71e` (31 minutes, 6 threads, beside the detailed routing of `route-5`), `d36fc39` (31 minutes, 6 threads), `3e6299e` (32 minutes, 4 threads), `3b542ce` (25 minutes, 4 threads) and `0363f34` (20 minutes, 8 threads alone), most of it in placement and the early sign-off run. In `route-10` the flow to the routed, filled database took 3 hours (117 minutes of detailed routing, against 57 in `route-9`), the whole `signoff run` 56 minutes beside the own checks, which took 45.
