@@ -74,17 +74,20 @@ route: grt
 	$(STAGE) route grt -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
-	$(STAGE) final route flow/flow.mk flow/layer_rc.tcl flow/eco_room.tcl flow/eco.tcl flow/setup_check.tcl constraints/rra_shift.sdc -- $(MAKE) --no-print-directory final_steps
+	$(STAGE) final route flow/flow.mk flow/layer_rc.tcl flow/eco_room.tcl flow/eco.tcl flow/eco_setup.tcl flow/setup_check.tcl constraints/rra_shift.sdc -- $(MAKE) --no-print-directory final_steps
 
 # Fill and a first extraction, the functional slack of that routed database (flow/eco_room.tcl), the
 # slew and shift-mode hold ECO on it (flow/eco.tcl) and the final report with a new extraction, a second
-# round of the ECO on that extraction, the final report and GDS of its result, and the functional setup
-# and hold check on the final extraction. The second round mends the nets that the first one routed
+# round of the ECO on that extraction, its final report, the SLVT swaps on paths under the setup margin
+# (flow/eco_setup.tcl), the final report and GDS of the result, and the functional setup and hold check
+# on the final extraction. The second round mends the nets that the first one routed
 # again: on route-4's database a first round of 1,430 cells routed 4,898 nets again, and one 60-load
 # net whose loads had been under 256 ps reached 346.3 ps of slew at FF (runs/eco-1.rst).
 ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_PORT_SETUP_ROOM ?= 200
+# functional setup that the final database keeps after the SLVT swaps of flow/eco_setup.tcl
+ECO_SETUP_MARGIN ?= 5
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PORT_SETUP_ROOM=$(ECO_PORT_SETUP_ROOM)
 # one ECO round: a session that meets DRT-1231 names the cell in STEM_no_access.txt and writes nothing,
@@ -110,6 +113,8 @@ final_steps:
 	$(call eco_round,6_0_eco)
 	$(ORFS) do-6_report
 	$(call eco_round,6_0_eco_2)
+	$(ORFS) do-6_report
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=6_3_eco_setup ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	$(ORFS) do-6_report do-gds
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_check.tcl RUN_LOG_NAME_STEM=6_2_setup_check \
 		SETUP_CHECK_ODB=6_final.odb SETUP_CHECK_SPEF=6_final.spef SETUP_CHECK_RECORD=eco_functional_slack.txt
