@@ -30,10 +30,11 @@ route-7        detailed (stopped)                                               
 route-8        global route                                                       0                          ``route-7.rst``
 route-9        GDS                 31.7            0               3.4            0         0    16,995      ``route-9.rst``
 route-10       GDS                 1.7             0               -38.2          0         0    17,081      ``route-10.rst``
+route-11       GDS                 15.1            0               2.1            0         0    16,944      ``route-11.rst``
 =============  ==================  ==============  ==============  =============  ========  ===  ==========  ===================
 
 ``check-floorplan.rst`` records the floorplan check failing on a bad input. ``place.png`` is the
-placement of place-4, ``route.png`` the routed block of route-10, both made by ``make picture``.
+placement of place-4, ``route.png`` the routed block of route-11, both made by ``make picture``.
 ``own-checks-1.rst`` records each own check failing on its bad input.
 
 route-1's figures are sign-off's (``signoff-1.rst``): setup at the slow corner over every mode with
@@ -84,3 +85,8 @@ the worst over every mode at both corners (a scan link at the fast corner, which
 time too), DRC the markers of rules that stock blocks do not break, and the area ``check_area``'s cells
 and macros without fill. Its ECO round was stopped before it routed, and sign-off read the routed
 database without an ECO (``route-10.rst``).
+
+route-11's figures are sign-off's (``signoff-11.rst``): setup at the slow corner over every mode, hold
+the worst over every mode at both corners (a scan link in a tag fifo at the fast corner), DRC the
+markers of rules that stock blocks do not break, and the area ``check_area``'s cells and macros
+without fill, after the setup ECO's six swaps (``route-11.rst``).
