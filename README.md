@@ -107,4 +107,4 @@ The project needs the tools installed on the build machine: the `signoff` comman
 | `make xcheck`, `make model` | the four-state check, the Murphi models of the slot protocol |
 | `make timing`, `make congestion`, `make ir`, `make picture` | reports on a stage's database |
 
-`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `.ci/run` passed on clean checkouts of `1cb6f58` (37 minutes, 4 threads, beside the sign-off run of `route-11`), `621d88c` (33 minutes, 6 threads, beside the tree stage, global and detailed routing of `route-11`), `e191b90` (37 minutes, 8 threads, its first 5 minutes beside a global-route probe), `ca77dbf` (36 minutes, 6 threads, beside the second DRC draw of `route-10`), `e158c89` (35 minutes, 6 threads, beside placement and the tree stage of `route-10`), `8789f43` (19 minutes, 8 threads alone), `f04b25f` (24 minutes, 8 threads, beside the tree stage and detailed routing of `route-7`), `a34f71e` (31 minutes, 6 threads, beside the detailed routing of `route-5`), `d36fc39` (31 minutes, 6 threads), `3e6299e` (32 minutes, 4 threads), `3b542ce` (25 minutes, 4 threads) and `0363f34` (20 minutes, 8 threads alone), most of it in placement and the early sign-off run. In `route-11` the flow to the routed, filled database took 2 hours 35 minutes (103 minutes of detailed routing), the whole `signoff run` 59 minutes beside the own checks. In `route-10` it took 3 hours (117 minutes of detailed routing, against 57 in `route-9`), the whole `signoff run` 56 minutes beside the own checks, which took 45.
+`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. `.ci/run` passed on clean checkouts of `1cb6f58` (37 minutes, 4 threads, beside the sign-off run of `route-11`), `621d88c` (33 minutes, 6 threads, beside the tree stage, global and detailed routing of `route-11`), `e191b90` (37 minutes, 8 threads, its first 5 minutes beside a global-route probe), `ca77dbf` (36 minutes, 6 threads, beside the second DRC draw of `route-10`), `e158c89` (35 minutes, 6 threads, beside placement and the tree stage of `route-10`), `8789f43` (19 minutes, 8 threads alone), `f04b25f` (24 minutes, 8 threads, beside the tree stage and detailed routing of `route-7`), `a34f71e` (31 minutes, 6 threads, beside the detailed routing of `route-5`), `d36fc39` (31 minutes, 6 threads), `3e6299e` (32 minutes, 4 threads), `3b542ce` (25 minutes, 4 threads) and `0363f34` (20 minutes, 8 threads alone), most of it in placement and the early sign-off run. In `route-11` the flow to the routed, filled database took 2 hours 45 minutes (103 minutes of detailed routing), the whole `signoff run` 59 minutes beside the own checks. In `route-10` it took 3 hours (117 minutes of detailed routing, against 57 in `route-9`), the whole `signoff run` 56 minutes beside the own checks, which took 45.
