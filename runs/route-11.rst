@@ -105,7 +105,8 @@ check                      result  figures
                                    ``route-10``)
 ``clocks``                 pass    27 of 27; worst clock-pin slew 41.767 ps at TT
 ``ir``                     pass    1.55% (10.8 mV) VDD, 1.36% VSS
-``drc``                    pass    30,829 markers in 18 rules that stock blocks break too, default draw
+``drc``                    pass    30,829 markers in 18 rules that stock blocks break too, default draw;
+                                   second draw (``--seed 2``, ``--only drc``): 30,764 in 18 such rules
 ``power``                  pass    202.13 mW
 ``check_clock_tree``       pass    core skew 52.6 ps slow, 44.2 ps fast; core insertion 336.9 ps;
                                    channels' skew at most 64.5 ps, insertion at most 330.4 ps; ring
@@ -129,6 +130,6 @@ What was not done
 The final stage at ``2a1bb7e`` has not been run by ``make`` from its start: here its last steps
 (the setup ECO, the final report and GDS, the functional check) were run by their commands on the
 database that the final stage of ``040a72b`` had finished, which is the database that the new stage
-reaches after its second ECO round. No second DRC draw (``--seed 2``) was run on this GDS. The
+reaches after its second ECO round. The
 tree-stage figures of ``check_clock_tree`` (estimates: core insertion 364.2 ps, DFI match 27.6 ps) were
 read on ``4_cts.odb`` while routing ran, and do not count; the final figures above do.

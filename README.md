@@ -32,7 +32,7 @@ The RTL was frozen at `b5170f4` and has changed since at `bff9c0f`, where the re
 | Gray pointer arrival spread | at most 800 ps | 89.6 ps | `make check_gray_skew` |
 | slew, capacitance | Liberty's limits; clock pins at most 60 ps at TT | within, every mode and corner; clock pins 41.767 ps at TT | `signoff` electrical, clocks |
 | static IR drop | at most 2.5% per rail | 1.55% (10.8 mV) VDD, 1.36% VSS | `signoff` ir |
-| DRC | no class beyond a stock block's | 0 beyond a stock block's in the default draw of 59 of 294 windows (30,829 markers in 18 rules that stock blocks break too); no second draw on this database (`route-10`'s, with `--seed 2`, passed) | `signoff` drc |
+| DRC | no class beyond a stock block's | 0 beyond a stock block's in the default draw of 59 of 294 windows (30,829 markers in 18 rules that stock blocks break too); the second draw (`--seed 2`), another 59 windows: 30,764 markers in 18 such rules, none beyond | `signoff` drc |
 | LVS | clean | 7 of 7 (no device extraction in the kit) | `signoff` lvs |
 | RTL against netlist, equivalence, crossings, structure, gate-level simulation | every register matched; as listed | all pass | `signoff` rtl, equiv, crossings, structure, gatesim |
 | parasitics | every loaded net extracted | 3 of 3 | `signoff` parasitics |
